@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------------
+// dtlb_rf_64x64.v   64x64 register file wrapper, one read, one write
+// ----------------------------------------------------------------------------
+
+module dtlb_rf_64x64 (
+    input  wire        clk,
+    input  wire        rd_en,
+    input  wire [5:0]  rd_addr,
+    output wire [63:0] rd_data,
+    input  wire        wr_en,
+    input  wire [5:0]  wr_addr,
+    input  wire [63:0] wr_data
+);
+
+    // both ports on one clock; a read and a write of one word at one edge return the old word
+    fakeregfile_64x64 u_macro (
+        .rclk      (clk),
+        .ren_in    (rd_en),
+        .raddr_in  (rd_addr),
+        .rdata_out (rd_data),
+        .wclk      (clk),
+        .wen_in    (wr_en),
+        .waddr_in  (wr_addr),
+        .wdata_in  (wr_data),
+        .wmask_in  ({64{1'b1}})
+    );
+
+endmodule

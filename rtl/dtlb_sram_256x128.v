@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------------
+// dtlb_sram_256x128.v   Single-port 256x128 SRAM wrapper
+// ----------------------------------------------------------------------------
+
+module dtlb_sram_256x128 (
+    input  wire           clk,
+    input  wire           en,
+    input  wire           we,
+    input  wire [7:0]     addr,
+    input  wire [127:0]   wdata,
+    output wire [127:0]   rdata
+);
+
+    fakeram_256x128 u_macro (
+        .clk     (clk),
+        .ce_in   (en),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule
