@@ -1,0 +1,447 @@
+==========================================
+Parsley-DTLB specification
+==========================================
+
+1 Design
+========
+
+Parsley-DTLB is the data address-translation unit of an application CPU core, built in ASAP7 for
+850 MHz at the slow corner. It translates the 48-bit virtual addresses of two load/store pipes into
+36-bit physical page numbers, two translations per cycle, and takes one L2 TLB lookup per cycle
+besides. The processor carries eight instances, one per core.
+
+Each pipe has a pre-translation table (PTT) that is indexed by the base register one cycle before the
+effective address arrives. The PTT predicts the page and holds its translation, so a verified
+prediction answers with no TLB search. Otherwise the 32-entry fully associative L1 TLB is searched.
+An L1 miss goes to a miss queue, which looks up the 2,048-entry 8-way L2 TLB and the 16-entry walk
+prefetch buffer (PFB) and finally asks the page-table walker across the core. The L2 chooses victims
+with a reuse predictor indexed by the load PC and the path history. The PFB keeps the unrequested
+PTEs of each walk line when their distance in the line has proved useful.
+
+The block is implemented flat as the single level ``parsley_dtlb``. Its ports, registers and
+ordering rules are given in the interface document (doc/interface.rst), which is the reference for
+verification. This document gives the organization, the sizes, the floorplan, the clocking and the
+budgets.
+
+2 Units
+=======
+
+The RTL has one module per file. SRAMs, clock gates and synchronizers are instantiated only through
+wrappers (``dtlb_sram_256x64``, ``dtlb_sram_256x128``, ``dtlb_sram_256x32``, ``dtlb_rf_64x64``,
+``dtlb_clock_gate``, ``dtlb_sync``, ``dtlb_reset_sync``). The units are listed in the following
+table with their planned sizes at ``L1_ENTRIES`` = 32.
+
+=================  =======================================================  ===========  =======
+Unit               Contents                                                 Macros       Cells
+=================  =======================================================  ===========  =======
+``dtlb_pipe`` x2   S0 to S4 of one pipe, PTT valid and link flops, verify,  2 x 64x64    2,500
+                   select, refill
+``dtlb_l1``        L1 entries in flops, two search ports, fill port,        none         17,000
+                   invalidation port, pseudo-LRU
+``dtlb_missq``     eight miss entries merged by VPN and ASID, notices       none         3,000
+``dtlb_l2``        slot arbiter, tag compare, data select, fill, sweep      16 x 256x64  6,000
+``dtlb_repl``      recency, dead bit and signature per way, reuse          256x128,     3,000
+                   counters, path history, pending set words                256x32
+``dtlb_pfb``       16 PFB entries, distance counters, sampler               none         7,000
+``dtlb_walk``      request queue, line register, PTE unpack                 none         2,500
+``dtlb_maint``     maintenance engine, context switch, current ASID         none         1,500
+``dtlb_apb``       APB slave, handshake, registers, counters                none         2,500
+=================  =======================================================  ===========  =======
+
+The size parameter is ``L1_ENTRIES``, planned at 32 with 24 to 48 accepted. It is set after the first
+synthesis to the value whose placed cell count comes nearest 50,000. The counts of every value tried
+are recorded in runs/README.rst.
+
+3 Lookup pipeline
+=================
+
+3.1 Stages
+----------
+
+Each pipe runs the stages of the following table. Every lookup answers in S4, whether the PTT
+answered it, the L1 answered it or it missed.
+
+=====  ========================================================================================
+Stage  Work
+=====  ========================================================================================
+S0     base register at the east edge
+S1     PTT read of both macros from the S0 register, effective address registered, ASID taken
+S2     PTT data (218 ps), base-tag and page compare, hit flag and translation registered
+S3     L1 search on a PTT miss or mispredict, recency touch, PTT refill prepared, replay decided
+S4     response register drives the east edge, PTT refill written, miss handed to the miss queue
+=====  ========================================================================================
+
+A PTT hit therefore leaves the east edge four cycles after its base value arrives.
+
+3.2 Pre-translation table
+-------------------------
+
+The table organization and its verify and refill rules follow "PreTrans: Reducing TLB CAM-Search via
+Page Number Prediction and Speculative Pre-Translation", section IV. Each entry holds a base-address
+tag, the predicted virtual page and a copy of that page's translation, and the prediction is checked
+against the page of the effective address before the translation is used. Misses and mispredictions
+refill the entry with the page and translation that the L1 returned. Inclusion in the L1 is kept as
+the paper's section on predictor coherence requires. Each valid entry is linked to the L1 entry that
+refilled it, and replacing or invalidating that L1 entry clears the PTT entry.
+
+The table has 64 entries per pipe, direct-mapped, held in two 64x64 one-read one-write macros. The
+index is base[17:12] xor base[11:6]. The words are given in the following table.
+
+===========  ========  =================================================================
+Macro        Bits      Contents
+===========  ========  =================================================================
+ptt_tag      62:36     base tag, base[44:18]
+ptt_tag      35:0      predicted VPN
+ptt_xlat     35:0      PPN of the predicted 4 KB page (2 MB translations pre-combined)
+ptt_xlat     43:36     attributes
+ptt_xlat     49:44     linked L1 entry
+ptt_xlat     50        dok
+===========  ========  =================================================================
+
+The valid bits and link fields are also kept in flops, so that a replaced or invalidated L1 entry
+clears its PTT entries in one cycle. The base tag is partial. A false tag match costs nothing because
+the page compare verifies every prediction. Every valid entry belongs to the current ASID, because a
+context switch clears the whole table.
+
+3.3 PTT hazards
+---------------
+
+A refill is dropped when a context switch or an invalidation happened while its lookup was in S1 to
+S4, or when its L1 entry was replaced or invalidated in the lookup's S3 or S4 cycle. The macro does
+not return a word written at the edge that reads it, so S1 compares its read index with the same
+pipe's S4 write index and forces a PTT miss on a match. A PTT hit touches the recency of its linked
+L1 entry in S3, so that the pages that the PTT serves are not the L1's first victims.
+
+3.4 L1 TLB
+----------
+
+The L1 holds ``L1_ENTRIES`` entries in flops, each with valid, VPN, ASID, global, size, PPN,
+attributes and dok. It has two search ports (one per pipe), one fill port and one invalidation port,
+and a tree pseudo-LRU that takes both pipes' touches in a cycle. A fill that matches a valid entry of
+the same VPN, size and ASID overwrites that entry in place. Otherwise it takes the first invalid
+entry, or else the pseudo-LRU victim.
+
+4 Miss path
+===========
+
+4.1 Miss queue
+--------------
+
+The miss queue has eight entries, merged by VPN and ASID, with at most four walks open. An entry is
+allocated in S4 by a miss that matches no live entry. It is looked up in an L2 slot. On an L2 hit the
+data word is read and the L1 filled. On an L2 miss with a PFB hit the L1 and the L2 are filled from
+the PFB entry. Otherwise a walk request is sent, and the walk line fills the L2 and the L1 and offers
+its neighbours to the PFB. The fill notice is sent in the first cycle after the installation and
+after the last merged miss answer, and the entry is then freed. A miss that finds no free entry
+answers with replay (interface document, section 4.5).
+
+4.2 L2 TLB
+----------
+
+The L2 has 2,048 entries in 256 sets of 8 ways, with the set index VA[19:12]. Each way has one
+256x64 tag macro and one 256x64 data macro. A 2 MB entry is installed in the set of the 4 KB page
+that missed and compares VPN[35:9], so other parts of the same 2 MB page may hold their own copies.
+The words are given in the following table.
+
+=========  ======  ======================================================================
+Macro      Bits    Contents
+=========  ======  ======================================================================
+tag        27:0    VPN[35:8]
+tag        43:28   ASID
+tag        44      global
+tag        45      size (1 for 2 MB)
+tag        46      dok
+tag        47      valid
+data       35:0    PPN
+data       43:36   attributes
+=========  ======  ======================================================================
+
+4.3 L2 slots
+------------
+
+The L2 grants one slot per cycle to exactly one of a maintenance step, a fill, a state write-back, a
+lookup or a counter-training access, in that priority. A slot reads or writes the tag macros, the
+state macro and the counter macro in its first cycle, compares tags in its second and reads or
+writes the data macro of one way in its third, so no two slots ever meet on a single-port macro. The
+PFB is searched in the same slot as the L2 tags. A PFB hit fills the L1, and fills the L2 only when
+that slot's tag compare missed. A double hit is answered by the L2 and frees the PFB entry.
+
+A lookup costs one slot and a fill one slot. A hit costs one more slot when its recency update must
+be written back, which happens when the write-back buffer holds another set. When lookups wait, a
+slot is granted every cycle.
+
+4.4 Replacement
+---------------
+
+The reuse-predicting replacement follows "Agile TLB Prefetching and Prediction Replacement Policy",
+section III-B, on control-flow history reuse prediction. Each set word of the 256x128 state macro
+holds, for each of the eight ways, the fields in the following table.
+
+==========  ====  =========================================================
+Field       Bits  Use
+==========  ====  =========================================================
+lru         3     recency position, 0 for the most recent
+signature   11    signature of the access that installed or last hit the way
+dead        1     the way is predicted dead
+reused      1     the way was hit since it was installed
+==========  ====  =========================================================
+
+The signature is an 11-bit fold of the PC hash xor the path history, a 16-bit register that shifts
+in the PC hash at every L2 lookup. The 256x32 counter macro holds 2,048 four-bit counters, word
+signature[10:3] and nibble signature[2:0]. An entry is predicted dead when its counter is 12 or
+more. The victim is the first invalid way, else the lowest way predicted dead, else the LRU way. An
+evicted entry that was never reused increments its signature's counter. A hit decrements the old
+signature's counter and signs the way again with the new signature and a fresh prediction.
+
+The state and counter macros have no write mask, so every update is a read-modify-write. Each set
+word with an update pending (the hit write-back buffer and the sets of the four open walks) is kept
+in flops and updated on every write to that set. Victims and new words are built from these copies,
+so a fill writes its tags, data and state word in its own slot. Counter training reads in one idle
+slot and writes in a later one. Its queue holds two updates, and further training is dropped while
+it is full, so under sustained misses the predictor learns more slowly but never delays a lookup.
+
+After reset the L2 initialization writes every tag word invalid, every state word to its initial
+value and every counter word to zero, one set per slot, in about 260 cycles.
+
+4.5 Walk prefetch buffer
+------------------------
+
+The neighbour-PTE prefetch follows the sampling-based free TLB prefetching described in "Agile TLB
+Prefetching and Prediction Replacement Policy", section III-A1. Every walk returns a 64-byte line of
+eight PTEs, and the seven that were not requested are free prefetches at distances -7 to +7 from the
+requested one. A table of 14 four-bit usefulness counters, one per distance, starts at 8. A
+neighbour whose distance counter is 8 or more is admitted to the 16-entry PFB, and otherwise it is
+recorded in an 8-entry sampler that holds only its page and distance. A PFB hit, or a sampler hit on
+a PFB miss, increments that distance's counter, and a PFB entry evicted unused decrements it. One
+neighbour is offered per cycle from the line register, and the PFB replaces its entries in FIFO
+order.
+
+4.6 Walker interface
+--------------------
+
+The walker answers in request order and echoes the VPN and ASID of each request. The block compares
+every response with its oldest open request and drops a response that does not match, which also
+drops responses to requests made before a reset.
+
+5 Maintenance
+=============
+
+The maintenance engine runs one operation at a time, from the inv_ port or from the APB MAINT
+register. An invalidation first stops L2 service of misses (walk responses are still accepted and
+install nothing), then runs its L2 part, then commits. In the commit cycle the L1, the PTT and the
+PFB are invalidated and every miss-queue entry that has started its L2 lookup is marked to install
+nothing. inv_done follows in the next cycle. The L2 part of each operation is given in the following
+table.
+
+=========================  ===================================================  ================
+Operation                  L2 part                                              Slots
+=========================  ===================================================  ================
+invalidate all             write every set's tags invalid                       256
+invalidate by ASID         read every set, write back the matching ways         up to 512
+invalidate by VA           probe set VPN[7:0], and every set while the 2 MB     2, or up to 512
+                           flag is set
+context switch             none                                                 0
+=========================  ===================================================  ================
+
+The 2 MB flag is set by every 2 MB fill of the L2. It is cleared only at the end of an invalidate-all,
+or of a full search that found no 2 MB entry with no 2 MB fill during it. A count of 2 MB entries
+would not serve, because a fill cannot read the entry that it evicts and its earlier lookup may have
+seen an entry that another fill has since replaced.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+No clock is divided or generated inside the block. The clocks are given in the following table.
+
+=======  ========  ===================  ========  ===================================
+Clock    Port      func                 shift     Domain contents
+=======  ========  ===================  ========  ===================================
+clk      clk       1.176 ns (850 MHz)   10 ns     everything but the APB slave
+pclk     pclk      10 ns, asynchronous  10 ns     APB slave and its half of the handshake
+=======  ========  ===================  ========  ===================================
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. The modes are ``func`` and
+``shift``.
+
+6.2 Clock-domain crossing
+-------------------------
+
+The control and status registers live in the clk domain. APB reaches them through a four-phase
+request and acknowledge handshake whose lines rest at 0 and pass through two-flop synchronizers, and
+the held address and data are qualified by them. After its own reset, each side ignores the other's
+line until it has seen it at 0, so a reset of one side never makes a request or an acknowledge.
+
+The clk side exports its reset state to the pclk domain through a synchronizer. The exported state
+stays set after the reset until the clk side has seen the request line at 0. While it is set, the APB
+slave ends every transfer with apb_pslverr and raises no request, and a transfer that was waiting is
+ended with an error and its request withdrawn. A reset of five clk cycles can fall between two pclk
+edges, so without the extension the waiting transfer would never end.
+
+6.3 Resets
+----------
+
+Each domain has its own reset, synchronized inside by two flops. Every flop has a synchronous reset
+or none, because no ASAP7 scan flop has an asynchronous one. rst_n is the reset of the core that
+contains the load/store unit, the walker and the maintenance source, so transactions open on the
+east, west and south ports are discarded with it. No port accepts a transfer while the logic behind
+it is in reset. The effect of each reset alone is stated in the interface document, section 9.
+
+7 Memories
+==========
+
+The block contains 22 macros of the kit's SRAM views, listed in the following table with their
+placement regions.
+
+==================  =====  ========================  ==================  ========
+Macro               Count  Use                       Size (um)           mW each
+==================  =====  ========================  ==================  ========
+fakeram_256x64      8      L2 tags, one per way      16.72 x 42.00       1.5
+fakeram_256x64      8      L2 data, one per way      16.72 x 42.00       1.5
+fakeram_256x128     1      replacement state         16.72 x 84.00       2.5
+fakeram7_256x32     1      reuse counters            8.36 x 42.00        1.0
+fakeregfile_64x64   4      PTT tag and translation   8.36 x 28.00        1.0
+==================  =====  ========================  ==================  ========
+
+The macros cover 13,928 um2. Their views have all pins on one long edge on M4, with the clock,
+address and control pins in the upper half, and they block M1 to M4 only. Their timing views are
+typical only (218 ps clock to output, 50 ps setup and hold), so they are derated by 10% and every
+figure that rests on them is an estimate.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a rectangle of aspect 1.3:1, wider than tall, fixed at RTL freeze. Utilization is the
+standard-cell area over the core area that the macros leave. The core is sized from the netlist that
+enters placement, with scan flops and clock gates, so that this utilization is 52%:
+
+    core area = macro area + cell area / 0.52
+
+At the planned 7,000 um2 of cells this gives 13,928 + 7,000 / 0.52 = 27,390 um2, about 189 um by
+145 um, and the macros cover 51% of the core. The measured cell area and the resulting outline are
+recorded in runs/README.rst, and the block's own utilization script reports the figure.
+
+8.2 Regions
+-----------
+
+The macros are placed in R0, MY, MX or R180, which keep the pin edge vertical, and signals cross them
+on M5 to M7. The regions are given in the following table.
+
+=====================  ========================================================================
+Region                 Contents
+=====================  ========================================================================
+north row              L2 tag macros of ways 0 to 7, flush with the north edge, in MX or R180,
+                       in four pairs whose pins face a shared channel, clock and address pins
+                       toward the band
+256x128                upright across the north row and the band, beside the tag pairs nearest
+                       the L2 control, pins facing it
+south row              L2 data macros of ways 0 to 7, flush with the south edge, in R0 or MY, each
+                       below its way's tag macro
+channels               tag compare and partial data select of two ways, address and write-data
+                       buffers
+band, centre           L2 slot control, miss queue, replacement logic, the 256x32
+band, east             both pipes' PTT pairs beside the east edge (pipe 0 above pipe 1), L1
+                       entries, S0 to S4 registers
+band, west             walker interface, line register, PFB
+south edge, west end   clk pin at the corner, pclk, resets, APB and scan ports
+east and west edges    lookup ports (about 365 pins) and walker ports (about 630 pins)
+=====================  ========================================================================
+
+With 42 um macro rows the band between them is about 61 um high. The north row leaves about 38 um of
+its width for channels and row ends, the south row about 55 um. A pair of 256x64 macros faces its
+channel with 278 signal pins. The channel signals run north and south on M3 (36 nm pitch), M5
+(48 nm) and M7 (64 nm), so a channel of 9.5 um offers about 264 + 198 + 148 = 610 tracks, and the pin
+escapes use M4. The channel widths are confirmed at global route. Placement density beside the PTT
+macros is capped so that the late change fits.
+
+9 Clock tree
+============
+
+The clk pin is at the south-west corner. The farthest sinks are the PTT macros and L1 flops at the
+east end of the band and the clock pins of the eastern tag macros at the band's north edge, about
+290 um away. A placed trunk of SLVT buffers on M6 and M7 with a non-default rule carries the clock to
+the middle of the band, and a balanced tree serves the registers and macros from there. The budget is
+110 ps for the trunk and 190 ps for the tree, which with 5% OCV is 315 ps against the 350 ps limit,
+with 80 ps of skew. The macro clock pins are kept on the register tree. The north-row macros are
+placed in MX or R180 because their clock pins would otherwise sit at the north edge, 330 to 390 um
+from the clock pin.
+
+10 Power grid
+=============
+
+The grid uses M1 and M2 rails, M5 and M6 straps that also reach the macros' M4 pins, and an M8 and M9
+mesh. M7 carries only vias for power. The grid is fed at M9 points at the parent grid's pitch. The
+macro powers for the drop analysis are given in section 7, 31.5 mW in all. The static drop limit of
+the specification is 3% per rail. The block is flat, so the whole limit is its own, and the drop of
+the parent grid above the feed points is not part of this figure.
+
+11 Timing budgets
+=================
+
+The port budgets of the specification are external delays from the mean clock arrival at the
+registers. The internal budgets at 1.176 ns, 35 ps of setup uncertainty, 5% OCV and a 10% derate on
+the typical-only SRAM views are given in the following table.
+
+===============================  ===================================================
+Path                             Internal time
+===============================  ===================================================
+east input to S0 or S1 register  1,176 - 470 = 706 ps, less 35 ps uncertainty
+S4 register to east output       1,176 - 530 = 646 ps, less 35 ps uncertainty
+west input or output             1,176 - 640 = 536 ps, less 35 ps uncertainty
+south maintenance port           1,176 - 590 = 586 ps, less 35 ps uncertainty
+APB                              10 - 5 = 5 ns on pclk
+PTT read to S2 register          240 ps of derated access, wire, at most eight gates
+L2 tag read to hit register      240 ps of derated access, channel wire, compare
+===============================  ===================================================
+
+Cells are LVT, with SLVT on the critical paths and the clock trunk, up to 35% of all cells. Every
+crossing and asynchronous input is bounded by one core period, 1.176 ns.
+
+12 Test
+=======
+
+Full scan uses 16 chains balanced by length, with the pclk flops in a chain of their own, and shifts
+at 100 MHz. Clock gates are ICG cells whose test enable is scan_en. The scan ports stand in the RTL
+with the outputs tied low until the chains are stitched. No chain ends on a synchronizer's first
+stage.
+
+13 Late change
+==============
+
+The hardware dirty-state update treats a store that hits a translation with dok at 0 (clean and
+writable) in the PTT or the L1 as a miss, so that the walker marks the page dirty. CTRL bit 3
+enables it. Everything it needs is in the base revision: the store bit on every lookup and walk
+request, the dok bit in the PTT, L1, L2 and PFB, and a reserved control bit. Because fills update in
+place, the change only gates the hit terms of the PTT, the L1, the L2 tag compare and the PFB with
+the store and dok bits. A store to a clean page that is not writable hits, so the load/store unit
+receives the attributes that raise its permission fault, and a load that merged with such a store is
+never made to fault. The PTT and L1 hit logic keeps at least 60 ps of setup slack at the slow corner
+for the added term.
+
+14 Verification
+===============
+
+The reference model (model/) and the self-checking testbench (tb/) are written from the interface
+document. The runs and the review findings that each covers are listed in tb/README.rst and in the
+design review record (doc/design_review.rst). The ordering and reset rules of the maintenance engine,
+the miss queue and the walker interface are model-checked in Murphi (model/murphi/, ``make model``).
+
+Sign-off is the ``signoff`` command, configured in signoff/parsley_dtlb.toml with the specification's
+limits in signoff/parsley_dtlb.limits.toml. The block is flat, so no flat-timing script across levels
+exists. Checks that the command does not make are the project's own scripts (scripts/).
+
+The bench prints the figures of the following table, which the limits hold as goals.
+
+=======================================  =============================================  ======
+Figure                                   Meaning                                        Limit
+=======================================  =============================================  ======
+``FIGURE translations_per_cycle``        hits of both pipes per cycle, workload hit     >= 2.0
+                                         phase
+``FIGURE l2_slots_per_cycle``            L2 slots used per cycle while L2 work waits    >= 1.0
+``FIGURE ptt_hit_latency``               largest base-to-response count of a PTT hit    <= 4
+=======================================  =============================================  ======
