@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------------
+# tools.mk   Tool commands and the rules that run them
+# ----------------------------------------------------------------------------
+
+SYNTH_TOOL   = gatesyn
+LAYOUT_TOOL  = /usr/local/bin/laypnr
+EQUIV_TOOL   = eqcheck
+
+KIT_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS    = $(addprefix $(KIT_LIB_DIR)/, \
+               asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+               asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+               asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+               asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+               asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib)
+MACRO_LIBS   = $(addprefix $(KIT_LIB_DIR)/, \
+               fakeram_256x64.lib fakeram_256x128.lib fakeram7_256x32.lib fakeregfile_64x64.lib)
+
+# The flow's own steps, run one by one; this makefile decides when.
+LAYOUT_STEPS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(LAYOUT_DIR) \
+               OPENROAD_EXE=$(LAYOUT_TOOL)
+
+# Messages that stop the flow: an SDC name that matches nothing is a
+# warning to the timer and SDC-002 to synthesis.
+SDC_MISS_LAYOUT = WARNING STA-
+SDC_MISS_SYNTH  = SDC-002
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(NETLIST): $(SYNTH_DIR)/synth.sha
+	rm -rf $(SYNTH_DIR)/stages
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	cd $(SYNTH_DIR) && $(SYNTH_TOOL) $(CURDIR)/tools/synth.tcl files.f $(FUNC_SDC) $(SYNTH_DIR) \
+	    $(L1_ENTRIES) $(THREADS) > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
+	@if grep -q '$(SDC_MISS_SYNTH)' $(SYNTH_DIR)/synth.log; then \
+	    grep '$(SDC_MISS_SYNTH)' $(SYNTH_DIR)/synth.log; echo "constraints that match nothing"; rm -f $@; exit 1; fi
+	grep -E 'FLOW-040|^cells|^area|worst slack' $(SYNTH_DIR)/synth.log $(SYNTH_DIR)/results.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+$(FLOORPLAN): $(LAYOUT_DIR)/floorplan.sha
+	mkdir -p $(RESULTS_DIR)
+	cp $(NETLIST) $(RESULTS_DIR)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS_DIR)/1_2_yosys.sdc
+	$(LAYOUT_STEPS) do-1_synth do-floorplan
+	@if grep -h '$(SDC_MISS_LAYOUT)' $(LOG_DIR)/1_synth.log; then \
+	    echo "constraints that match nothing"; rm -f $@; exit 1; fi
+
+outline:
+	OUTLINE_ODB=$(FLOORPLAN) $(LAYOUT_TOOL) -threads $(THREADS) -exit $(CURDIR)/scripts/outline.tcl > $(LAYOUT_DIR)/outline.log 2>&1 \
+	    || { cat $(LAYOUT_DIR)/outline.log; exit 1; }
+	grep -v '^read\|generated-by' $(LAYOUT_DIR)/outline.log
+
+$(PLACED_DEF): $(LAYOUT_DIR)/place.sha
+	$(LAYOUT_STEPS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	test -s $@
+
+check-floorplan:
+	CHECK_PLACED=$(PLACED) CHECK_CONFIG=$(CHECK_CONFIG) \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit $(CURDIR)/scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|MISS|FIGURE)|check_floorplan:|rror' $(LAYOUT_DIR)/check_floorplan.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# The checker refuses a path through a link and inputs in its own folder, so
+# it runs in the real folder with its inputs one level below. The scan
+# outputs leave both sides, as the chains will drive them.
+EQ_DIR = $(realpath $(BUILD))/eqcheck
+
+$(BUILD)/eqcheck/pass: $(PLACED_DEF) $(SYNTH_DIR)/synth.sha
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(SYNTH_TOOL) ref --threads $(THREADS) --top $(DESIGN) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) -G L1_ENTRIES=$(L1_ENTRIES) \
+	    --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+	perl -0777 -pe 's{^(module $(DESIGN) \()([^;]*?)\);}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . ");"}me;' \
+	    -e 's{^(\s*)output\s+(\[[0-9:]+\]\s*)?scan_out;}{$$1wire $$2scan_out;}m' \
+	    $(RESULTS_DIR)/3_3_place_gp.v > $(EQ_DIR)/in/net.v
+	! grep -q 'output.*scan_out' $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(DESIGN)'" \
+	    "verilog_design2_top: '$(DESIGN)'" \
+	    "liberty_files: [$(shell echo $(CELL_LIBS) $(MACRO_LIBS) | sed 's/\([^ ]*\)/'"'"'\1'"'"'/g; s/ /, /g')]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['clk', 'pclk']" \
+	    "constants: {scan_en: 0}" \
+	    "control_rule: off" \
+	    "hints: ['in/stages']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 1800" \
+	    "report_json: report.json" \
+	    "log_file: eqcheck.log" > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml
+	touch $@
