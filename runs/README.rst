@@ -1,0 +1,86 @@
+..
+   ----------------------------------------------------------------------------
+   README.rst   Record of the layout runs of parsley_dtlb
+   ----------------------------------------------------------------------------
+
+===========================
+Parsley-DTLB layout runs
+===========================
+
+1 Runs
+======
+
+Every run below was made from the committed RTL at the slow corner (SS,
+0.63 V, 100 C) with the functional constraints, on the designed floorplan.
+The following table gives the stage that each run reached and its figures.
+Timing is at global placement with ideal clocks and estimated wires, with
+the derates and uncertainty of the constraints, so hold is only an
+indication. Overflow is that of global placement, and for the gp-l1-32 runs also
+that of a trial global route made by hand. Area is the standard-cell area at global
+placement, scan flops and clock gates in. The die is 197.316 um x 152.280 um
+(30,047 um2) in every run but the trial.
+
+=====================  ================  ========  ========  ========  =========================  =======  ===========
+Run                    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow                   DRC      Area (um2)
+=====================  ================  ========  ========  ========  =========================  =======  ===========
+fp-l1-32-trial         floorplan         not run   not run   not run   not run                    not run  8,009
+synth-l1-sweep, 24     global placement  +119.2    0.0       +10.5     0.099                      not run  7,692
+synth-l1-sweep, 40     global placement  +35.4     0.0       +10.4     0.100                      not run  9,279
+synth-l1-sweep, 48     global placement  +46.3     0.0       +10.6     0.099                      not run  10,003
+gp-l1-32               global placement  -28.1     -28.1     +10.5     0.099; trial route 181     not run  8,420
+                                                                       tracks on 175 edges
+gp-l1-32-gap6          global placement  +62.5     0.0       +10.5     0.099; trial route 299     not run  8,427
+                                                                       tracks on 294 edges
+gp-l1-32-gap8          global placement  +96.8     0.0       +10.5     0.098; trial route 235     not run  8,422
+                                                                       tracks on 228 edges
+=====================  ================  ========  ========  ========  =========================  =======  ===========
+
+The trial run fp-l1-32-trial stood on the plan's outline of 191.214 um x
+147.690 um and only measured the netlist, so its area is that at the
+floorplan.
+
+2 Size parameter
+================
+
+``L1_ENTRIES`` is set to the value whose cell count comes nearest 50,000.
+The following table gives the counts of every value tried, from
+``synth-l1-sweep.rst``: synthesis cells with the 22 macros, and standard
+cells at global placement without macros and taps.
+
+==========  ================  ==================
+L1_ENTRIES  Synthesis cells   Placed cells
+==========  ================  ==================
+24          45,362            51,326
+32          50,315            56,651
+40          54,972            63,328
+48          59,605            68,206
+==========  ================  ==================
+
+The synthesis count puts 32 nearest and the placed count 24. The flow keeps
+32, the RTL's default, and the choice is open.
+
+3 Records
+=========
+
+Each run that decided something has a record of its own:
+
+* ``synth-l1-sweep.rst`` gives the cell counts of 24 to 48 entries.
+* ``fp-l1-32-trial.rst`` fixes the outline from the cell area that enters
+  placement.
+* ``gp-l1-32.rst`` is the placement of the 32-entry design on the designed
+  floorplan, with its timing, congestion and checks. Its pictures are in
+  ``gp-l1-32/``.
+* ``gp-l1-32-state-gap.rst`` keeps the 4 um gap before the state macro's
+  pins after two wider ones.
+
+4 Reproduction
+==============
+
+The stages run from the top-level ``Makefile``: ``make synth``, ``make
+floorplan``, ``make place``, ``make check-floorplan`` and ``make eqcheck``,
+with ``make outline`` to derive the outline from the floorplan's netlist and
+``L1_ENTRIES=N`` for another size. A stage runs again only when the content
+of one of its inputs changes. The pictures of a run come from
+``scripts/pictures.tcl`` on the placed DEF
+(``build/layout/results/asap7/parsley_dtlb/base/3_3_place_gp.def``), run by
+OpenROAD without a window; ``tools/README.rst`` names the tool of each step.

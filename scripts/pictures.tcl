@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------------
+# pictures.tcl   Placement and congestion pictures of a placed DEF
+# ----------------------------------------------------------------------------
+
+# Usage: PICTURE_DEF=3_3_place_gp.def PICTURE_DIR=runs/NAME
+# QT_QPA_PLATFORM=offscreen openroad -threads 4 -exit scripts/pictures.tcl
+
+set kit $::env(FLOW_HOME)/platforms/asap7
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach name {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
+    read_lef $kit/lef/$name.lef
+}
+read_def $::env(PICTURE_DEF)
+set picture_dir [file normalize $::env(PICTURE_DIR)]
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Cells, macros and pins, without the power grid. The display options are
+# given to save_image, as the session has no window to keep them.
+set plain {}
+foreach control {Nets/Power Nets/Ground Layers/M7 Layers/M8 Layers/M9
+                 Layers/V4 Layers/V5 Layers/V6 Layers/V7 Layers/V8} {
+    lappend plain -display_option [list $control false]
+}
+save_image -resolution 0.25 {*}$plain $picture_dir/placed.png
+
+# ----------------------------------------------------------------------------
+# Congestion
+# ----------------------------------------------------------------------------
+
+# Wire demand estimated from the placed pins (RUDY).
+save_image -resolution 0.25 {*}$plain \
+    -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $picture_dir/congestion.png
