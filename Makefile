@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 DESIGN       = parsley_dtlb
-L1_ENTRIES  ?= 32
+L1_ENTRIES  ?= 24
 THREADS      = 4
 
 RTL_FILES   ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))

@@ -182,7 +182,7 @@ that no later completed invalidation covers. A miss is always a correct answer, 
 state when the block guarantees a hit.
 
 * A lookup of a page whose fill notice (without fault) was sent hits, if it is presented after the
-  notice, no invalidation covering the page completed in between, and at most L1_ENTRIES - 1 other
+  notice, no invalidation covering the page completed in between, and at most L1_ENTRIES - 1 (23) other
   pages were installed in the L1 since the notice.
 * A lookup whose base and effective address repeat those of an earlier lookup of the same pipe that
   hit, presented at least four cycles later, hits in the PTT, unless a context switch, an

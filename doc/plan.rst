@@ -12,7 +12,8 @@ besides. The processor carries eight instances, one per core.
 
 Each pipe has a pre-translation table (PTT) that is indexed by the base register one cycle before the
 effective address arrives. The PTT predicts the page and holds its translation, so a verified
-prediction answers with no TLB search. Otherwise the 32-entry fully associative L1 TLB is searched.
+prediction answers with no TLB search. Otherwise the fully associative L1 TLB of 24 entries is
+searched.
 An L1 miss goes to a miss queue, which looks up the 2,048-entry 8-way L2 TLB and the 16-entry walk
 prefetch buffer (PFB) and finally asks the page-table walker across the core. The L2 chooses victims
 with a reuse predictor indexed by the load PC and the path history. The PFB keeps the unrequested
@@ -29,7 +30,7 @@ budgets.
 The RTL has one module per file. SRAMs, clock gates and synchronizers are instantiated only through
 wrappers (``dtlb_sram_256x64``, ``dtlb_sram_256x128``, ``dtlb_sram_256x32``, ``dtlb_rf_64x64``,
 ``dtlb_clock_gate``, ``dtlb_sync``, ``dtlb_reset_sync``). The units are listed in the following
-table with their planned sizes at ``L1_ENTRIES`` = 32.
+table with their planned sizes.
 
 =================  =======================================================  ===========  =======
 Unit               Contents                                                 Macros       Cells
@@ -49,8 +50,9 @@ Unit               Contents                                                 Macr
 =================  =======================================================  ===========  =======
 
 The size parameter is ``L1_ENTRIES``, planned at 32 with 24 to 48 accepted. It is set after the first
-synthesis to the value whose placed cell count comes nearest 50,000. The counts of every value tried
-are recorded in runs/README.rst.
+synthesis to the value whose placed cell count comes nearest 50,000. Placed at 24, 32, 40 and 48
+entries the design held 51,326, 56,651, 63,328 and 68,206 standard cells, so ``L1_ENTRIES`` is 24.
+The counts are recorded in runs/README.rst. The unit sizes in the table are the planned estimates.
 
 3 Lookup pipeline
 =================
@@ -115,7 +117,7 @@ L1 entry in S3, so that the pages that the PTT serves are not the L1's first vic
 3.4 L1 TLB
 ----------
 
-The L1 holds ``L1_ENTRIES`` entries in flops, each with valid, VPN, ASID, global, size, PPN,
+The L1 holds ``L1_ENTRIES`` (24) entries in flops, each with valid, VPN, ASID, global, size, PPN,
 attributes and dok. It has two search ports (one per pipe), one fill port and one invalidation port,
 and a tree pseudo-LRU that takes both pipes' touches in a cycle. A fill that matches a valid entry of
 the same VPN, size and ASID overwrites that entry in place. Otherwise it takes the first invalid
@@ -322,9 +324,12 @@ enters placement, with scan flops and clock gates, so that this utilization is 5
 
     core area = macro area + cell area / 0.52
 
-At the planned 7,000 um2 of cells this gives 13,928 + 7,000 / 0.52 = 27,390 um2, about 189 um by
-145 um, and the macros cover 51% of the core. The measured cell area and the resulting outline are
-recorded in runs/README.rst, and the block's own utilization script reports the figure.
+The plan's estimate of 7,000 um2 of cells gave 13,928 + 7,000 / 0.52 = 27,390 um2, about 189 um by
+145 um. The 24-entry netlist after the floorplan step, with scan flops and clock gates, holds
+7,297 um2 (run gp-l1-24), so the core is 13,928 + 7,297 / 0.52 = 27,961 um2. Taken to whole rows
+and sites at 1.3:1 this is a core of 190.620 um by 146.610 um and a die of 192.780 um by 148.770 um
+with a 1.08 um margin. The macros cover 49.8% of the core. The floorplan check
+(scripts/check_floorplan.tcl) reports the utilization.
 
 8.2 Regions
 -----------

@@ -33,14 +33,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_L \
 # ----------------------------------------------------------------------------
 
 # outline from scripts/outline.tcl, 52% beside the macros at 1.3:1
-CORE_WIDTH                    = 195.156
-CORE_HEIGHT                   = 150.120
+CORE_WIDTH                    = 190.620
+CORE_HEIGHT                   = 146.610
 CORE_MARGIN                   = 1.080
-CORE_RIGHT                    = $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc)
-CORE_TOP                      = $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)
-export DIE_AREA               = 0 0 $(shell echo "$(CORE_RIGHT) + $(CORE_MARGIN)" | bc) \
-                                $(shell echo "$(CORE_TOP) + $(CORE_MARGIN)" | bc)
-export CORE_AREA              = $(CORE_MARGIN) $(CORE_MARGIN) $(CORE_RIGHT) $(CORE_TOP)
+export DIE_AREA               = 0 0 192.780 148.770
+export CORE_AREA              = 1.080 1.080 191.700 147.690
 
 # hooks
 export MACRO_PLACEMENT_TCL    = $(PROJECT_DIR)/flow/floorplan.tcl

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module dtlb_l1 #(
-    parameter L1_ENTRIES = 32
+    parameter L1_ENTRIES = 24
 ) (
     input  wire                  clk,
     input  wire                  rst,

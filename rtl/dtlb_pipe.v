@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module dtlb_pipe #(
-    parameter L1_ENTRIES = 32
+    parameter L1_ENTRIES = 24
 ) (
     input  wire                  clk,
     input  wire                  rst,

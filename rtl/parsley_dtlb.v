@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module parsley_dtlb #(
-    parameter L1_ENTRIES = 32
+    parameter L1_ENTRIES = 24
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -18,7 +18,8 @@ the derates and uncertainty of the constraints, so hold is only an
 indication. Overflow is that of global placement, and for the gp-l1-32 runs also
 that of a trial global route made by hand. Area is the standard-cell area at global
 placement, scan flops and clock gates in. The die is 197.316 um x 152.280 um
-(30,047 um2) in every run but the trial.
+(30,047 um2) in every run but the trial and gp-l1-24, which stands on the
+fixed outline of 192.780 um x 148.770 um (28,680 um2).
 
 =====================  ================  ========  ========  ========  =========================  =======  ===========
 Run                    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow                   DRC      Area (um2)
@@ -33,6 +34,7 @@ gp-l1-32-gap6          global placement  +62.5     0.0       +10.5     0.099; tr
                                                                        tracks on 294 edges
 gp-l1-32-gap8          global placement  +96.8     0.0       +10.5     0.098; trial route 235     not run  8,422
                                                                        tracks on 228 edges
+gp-l1-24               global placement  +72.5     0.0       +10.4     0.0999                     not run  7,699
 =====================  ================  ========  ========  ========  =========================  =======  ===========
 
 The trial run fp-l1-32-trial stood on the plan's outline of 191.214 um x
@@ -56,8 +58,9 @@ L1_ENTRIES  Synthesis cells   Placed cells
 48          59,605            68,206
 ==========  ================  ==================
 
-The synthesis count puts 32 nearest and the placed count 24. The flow keeps
-32, the RTL's default, and the choice is open.
+The synthesis count puts 32 nearest and the placed count 24. The
+specification counts placed cells, so ``L1_ENTRIES`` is 24 from run gp-l1-24
+on, and the outline is fixed from that netlist.
 
 3 Records
 =========
@@ -70,6 +73,8 @@ Each run that decided something has a record of its own:
 * ``gp-l1-32.rst`` is the placement of the 32-entry design on the designed
   floorplan, with its timing, congestion and checks. Its pictures are in
   ``gp-l1-32/``.
+* ``gp-l1-24.rst`` sets 24 entries and places them on the fixed outline.
+  Its pictures are in ``gp-l1-24/``.
 * ``gp-l1-32-state-gap.rst`` keeps the 4 um gap before the state macro's
   pins after two wider ones.
 
