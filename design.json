@@ -66,7 +66,10 @@
    "+test=regs +seed=6",
    "+test=dirty +seed=7",
    "+test=murphi +seed=8",
-   "+test=random +seed=9"
+   "+test=random +seed=9",
+   "+test=random +seed=10",
+   "+test=random +seed=11",
+   "+test=reset +seed=12"
   ],
   "timescale": "1ns/1ps"
  },

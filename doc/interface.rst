@@ -182,12 +182,14 @@ that no later completed invalidation covers. A miss is always a correct answer, 
 state when the block guarantees a hit.
 
 * A lookup of a page whose fill notice (without fault) was sent hits, if it is presented after the
-  notice, no invalidation covering the page completed in between, and at most L1_ENTRIES - 1 (23) other
-  pages were installed in the L1 since the notice.
+  notice, no invalidation covering the page completed in between, and the L1 has held no more than
+  L1_ENTRIES (24) different pages since the last invalidate-all or reset, so that nothing was evicted.
 * A lookup whose base and effective address repeat those of an earlier lookup of the same pipe that
   hit, presented at least four cycles later, hits in the PTT, unless a context switch, an
   invalidation or an L1 replacement of that page came in between, or another base with the same PTT
-  index (base[17:12] xor base[11:6]) was refilled into the same pipe in between.
+  index (base[17:12] xor base[11:6]) was refilled into the same pipe in between. A lookup never
+  refills the PTT when it had no base, when it was forced to miss because an older lookup of the same
+  pipe wrote its PTT index at the edge that read it, or when ptt_enable is 0.
 * A response to a lookup that hit in the PTT leaves the east edge four cycles after its base.
 
 4.5 Replay
@@ -328,7 +330,8 @@ rises in the access phase when the transfer ends. A transfer crosses into the cl
 four-phase handshake and takes about five pclk cycles. A write that has reached the clk domain takes
 effect. A transfer ends with apb_pslverr at 1 while the clk domain is in reset or has not yet seen
 the handshake at rest since its reset, and such a write has no effect. A transfer that was already
-waiting when rst_n was asserted also ends with apb_pslverr, however short the reset was.
+waiting when rst_n was asserted always ends, however short the reset was. It ends with apb_pslverr,
+unless the clk domain had performed it before the reset, in which case it ends normally.
 
 9 Resets
 ========

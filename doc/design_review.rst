@@ -1,0 +1,84 @@
+==============================
+Parsley-DTLB design review
+==============================
+
+1 Findings on the plan
+======================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+Each finding below was fixed in the plan before the RTL was written. The tests named in the last
+column are runs of the top-level bench (tb/README.rst), Murphi models (model/murphi/README.rst) and
+layout runs (runs/README.rst). The findings are listed in the following table.
+
+====  ====================================================  ========  ===================================================  ===============================
+No.   Failing case                                          Severity  Fix                                                  Covered by
+====  ====================================================  ========  ===================================================  ===============================
+R1    A lookup in S3 hits L1 entry e while a context        high      Refills in flight when the PTT is cleared are        bench test=ptt, pipeline model
+      switch clears the PTT. Its S4 refill then writes a              dropped (no-refill flag from S1 to S4), and so is
+      valid old-ASID entry, which a process of the new                one whose L1 entry is replaced or invalidated in
+      ASID hits.                                                      its S3 or S4 cycle.
+R2    A refill writes PTT index i at the edge where a       high      S1 compares its read index with the same pipe's S4   bench test=ptt, pipeline model
+      younger lookup latches read address i. The macro                write index and forces a PTT miss on a match.
+      returns the old word while the valid flop is set.
+R3    After rst_n the L2, state and counter macros hold     high      After reset the L2 initialization writes every tag   bench test=reset, four-state
+      random words. A random tag word with valid and                  word invalid and every state and counter word to     reset check
+      global set gives a false hit, and in four-state                 its initial value. Ready stays low until it is done.
+      simulation the walk request goes unknown.
+R4    (a) A miss that searched the L1 one cycle before      high      Fills update in place (L1 by VPN and ASID, L2 into   bench test=missq, test=dirty,
+      its page's fill opens a second entry. (b) With the              the way that its lookup hit). The notice follows     test=random, pipeline model
+      late change the dirty refill goes to another L1                 the last merged miss answer, and a later miss opens
+      entry while the clean copy stays. (c) A PFB hit                 a new entry. A PFB hit fills the L2 only when the
+      fills the L2 although the L2 hit in the same slot.              L2 missed.
+R5    The APB toggle handshake makes a write on a reset     high      Four-phase handshake resting at 0. Each side ignores bench test=regs, test=reset,
+      of either side alone, or repeats the last one.                  the other's line after its reset until it reads 0.   message model
+                                                                      The clk reset state makes the slave answer with
+                                                                      apb_pslverr.
+R6    After rst_n with four walks open, the in-order        high      Responses echo VPN and ASID, and one that matches    bench test=reset, message model
+      responses to the old requests are taken as the new              no open request is dropped. Every ready stays low
+      request's line. Ready rising during the reset                   until the synchronized reset and the L2
+      accepts a lookup that is never answered.                        initialization end.
+R7    With the macros counted inside the 52%, the outline   high      Utilization is the cell area over the core area      floorplan script, placed run
+      gives macros 35% instead of about half, and the                 that the macros leave. The 256x128 stands upright    (runs/README.rst)
+      84 um 256x128 cannot lie in the 61 um band.                     across the north row and the band.
+R8    Four misses to one set read the same state word       medium    Set words with an update pending are kept in flops   bench test=missq, test=random,
+      and pick one victim. A buffered hit update written              and updated on every write to their set. Victims and workload figure
+      later undoes a fill.                                            words are built from these copies. Training uses     l2_slots_per_cycle
+                                                                      idle slots.
+R9    A page that always hits the PTT is never touched in   medium    A PTT hit touches its linked L1 entry's recency in   bench test=ptt
+      the L1, so the L1 evicts it and clears its PTT                  S3.
+      entries, repeatedly.
+R10   An invalidation by VA indexed like a lookup misses    high      While the L2 may hold a 2 MB entry, invalidation by  bench test=inval
+      a copy of a 2 MB page in another set.                           VA searches every set.
+R11   North-row tag macros in R0 put their clock pins at    medium    The north row is placed in MX or R180 with clock     floorplan script, placed run
+      the die's north edge, 355 to 392 ps from the clock              pins toward the band, and the insertion budget is
+      pin with OCV.                                                   derived from the farthest clock pin.
+R12   Back-pressure on the lookup ports loses the pairing   high      Lookups are always accepted and always answer in     bench test=missq, workload
+      of base and address and breaks the four-cycle hit               S4. A miss that finds the queue full answers with    figure ptt_hit_latency
+      bound.                                                          replay and gets no notice.
+====  ====================================================  ========  ===================================================  ===============================
+
+2 Second review
+===============
+
+A second reading of the plan and the requirements gave the cases in the following table. Nothing was
+run for the review itself. Each case held for the plan, and each fix is now part of the
+specification and the RTL.
+
+====  ====================================================  ========  ===================================================  ===============================
+No.   Failing case                                          Severity  Fix                                                  Covered by
+====  ====================================================  ========  ===================================================  ===============================
+C1    With the late change on, a store to a clean page      high      The stored bit is dok = D or not W, so only a clean  bench test=dirty, message model
+      that is not writable either replays for ever or, if             writable page forces a miss. A store to a
+      the walker faults it, makes a load that merged with             read-only page hits and gets the attributes that
+      it fault too.                                                   raise its fault. walk_rsp_fault never reports a
+                                                                      missing write permission.
+C2    A count of 2 MB L2 entries reaches zero while one     high      A flag replaces the count. Every 2 MB fill sets it,  bench test=inval
+      is still valid, because a fill cannot read the                  and only the end of an invalidate-all, or of a
+      entry that it evicts and its lookup may have seen an            full search that found no 2 MB entry with no 2 MB
+      entry that another fill replaced. An invalidation               fill during it, clears it.
+      by VA then probes one set only.
+C3    A reset of five clk cycles between two pclk edges     medium    The exported clk reset state stays set after the     bench test=regs, test=reset,
+      during an APB access is never seen by the pclk side,            reset until the clk side has seen the request line   message model
+      so the access waits for ever.                                   at 0. The slave then ends the access with an error
+                                                                      and withdraws the request.
+====  ====================================================  ========  ===================================================  ===============================
