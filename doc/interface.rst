@@ -379,3 +379,40 @@ invalidation while a walk of a covered page is open         the walk is answered
 two fill notices due in one cycle                           one is sent, the other in a later cycle; order is free
 inv_ port and APB maintenance waiting in one cycle          the inv_ port operation is accepted first
 ==========================================================  =========================================================
+
+11 Prefetch buffer and L2 replacement
+=====================================
+
+The prefetch buffer and the L2 replacement change only which misses need a walk. Their rules are
+given here so that a test can predict the walks exactly.
+
+11.1 Prefetch buffer
+--------------------
+
+Each usable neighbour of a served walk line (section 3) is offered to the prefetch buffer, one per
+cycle in the order of its PTE number, unless an invalidation is in progress. The distance of a
+neighbour is its PTE number less walk_rsp_index (-7 to +7). Each of the 14 distances has a four-bit
+usefulness counter, which is 8 after reset. A neighbour whose counter is 8 or more is admitted to the
+16-entry buffer if pfb_enable is 1, in the next entry of a FIFO pointer, replacing what was there.
+Otherwise it is written into the next entry of the 8-entry sampler, which holds only its VPN, ASID,
+size and distance.
+
+A miss that the L2 does not hold and the buffer does hit is installed in the L2 and the L1 from the
+buffer, and the entry is marked used and kept. A miss that both the L2 and the buffer hold is served
+by the L2 and the buffer entry is freed. A miss that neither holds searches the sampler, and a sampler
+hit frees that sampler entry. A buffer hit (by an L2 miss) or a sampler hit increments the counter of
+that entry's distance, up to 15. Admitting a neighbour over an entry that is valid and was never used
+decrements the counter of the evicted entry's distance, down to 0. The buffer and the sampler are
+matched like the L1 (section 4.2), except that the sampler ignores the G bit. Every invalidation
+removes the entries it covers from both at its commit.
+
+11.2 L2 replacement
+-------------------
+
+Each L2 set keeps an LRU rank from 0 (most recent) to 7 for each way, starting at the way number
+after reset. A hit or a fill makes its way rank 0 and moves the ways of a lower rank up by one. The
+victim of a fill is the lowest invalid way, else, with dead_predict_enable at 1, the lowest way
+predicted dead, else the way of rank 7. With dead_predict_enable at 0 the replacement is therefore
+exact LRU over the hits and fills of the set, in the order of their L2 slots. The dead prediction
+depends on reuse counters that are trained in idle slots and may drop updates, so with it enabled only
+the walk count of a test is bounded, not its order.
