@@ -67,8 +67,8 @@
    "+test=dirty +seed=7",
    "+test=murphi +seed=8",
    "+test=random +seed=9",
-   "+test=random +seed=10",
-   "+test=random +seed=11",
+   "+test=pfb +seed=10",
+   "+test=lru +seed=11",
    "+test=reset +seed=12"
   ],
   "timescale": "1ns/1ps"

@@ -265,8 +265,9 @@ and sends its notice as usual, so the replay of that access misses again and is 
 Invalidation by VA probes one L2 set, unless the L2 may hold a 2 MB translation, in which case every
 set is searched (about 512 cycles), because a 2 MB translation is kept in the set of the 4 KB page
 that missed. The block keeps a flag that is set by every 2 MB fill of the L2 and cleared only at the
-end of an invalidate-all, or of a full search that found no 2 MB translation with no 2 MB fill
-during it. The flag is readable in STATUS.
+end of an invalidate-all, or of a full search after which no 2 MB translation is left in the L2
+(those that the search itself removed do not count), with no 2 MB fill during it. The flag is
+readable in STATUS.
 
 7.3 Context switch
 ------------------
@@ -403,8 +404,11 @@ by the L2 and the buffer entry is freed. A miss that neither holds searches the 
 hit frees that sampler entry. A buffer hit (by an L2 miss) or a sampler hit increments the counter of
 that entry's distance, up to 15. Admitting a neighbour over an entry that is valid and was never used
 decrements the counter of the evicted entry's distance, down to 0. The buffer and the sampler are
-matched like the L1 (section 4.2), except that the sampler ignores the G bit. Every invalidation
-removes the entries it covers from both at its commit.
+matched like the L1 (section 4.2), except that the sampler ignores the G bit. Where the buffer or the
+sampler holds two copies of one page, the lowest-numbered entry is the one that is hit. Every
+invalidation removes the entries it covers from both at its commit, and the sampler's entries are
+taken as not global for this. A faulted walk, and a walk that an invalidation marked, offer no
+neighbours.
 
 11.2 L2 replacement
 -------------------
