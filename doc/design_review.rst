@@ -22,17 +22,17 @@ R2    A refill writes PTT index i at the edge where a       high      S1 compare
       returns the old word while the valid flop is set.
 R3    After rst_n the L2, state and counter macros hold     high      After reset the L2 initialization writes every tag   bench test=reset, four-state
       random words. A random tag word with valid and                  word invalid and every state and counter word to     reset check
-      global set gives a false hit, and in four-state                 its initial value. Ready stays low until it is done.
-      simulation the walk request goes unknown.
+      global set gives a false hit, and in four-state                 its initial value. Ready stays low until it is
+      simulation the walk request goes unknown.                       done.
 R4    (a) A miss that searched the L1 one cycle before      high      Fills update in place (L1 by VPN and ASID, L2 into   bench test=missq, test=dirty,
       its page's fill opens a second entry. (b) With the              the way that its lookup hit). The notice follows     test=random, pipeline model
       late change the dirty refill goes to another L1                 the last merged miss answer, and a later miss opens
       entry while the clean copy stays. (c) A PFB hit                 a new entry. A PFB hit fills the L2 only when the
       fills the L2 although the L2 hit in the same slot.              L2 missed.
-R5    The APB toggle handshake makes a write on a reset     high      Four-phase handshake resting at 0. Each side ignores bench test=regs, test=reset,
-      of either side alone, or repeats the last one.                  the other's line after its reset until it reads 0.   message model
-                                                                      The clk reset state makes the slave answer with
-                                                                      apb_pslverr.
+R5    The APB toggle handshake makes a write on a reset     high      Four-phase handshake resting at 0. Each side         bench test=regs, test=reset,
+      of either side alone, or repeats the last one.                  ignores the other's line after its reset until it    message model
+                                                                      reads 0. The clk reset state makes the slave
+                                                                      answer with apb_pslverr.
 R6    After rst_n with four walks open, the in-order        high      Responses echo VPN and ASID, and one that matches    bench test=reset, message model
       responses to the old requests are taken as the new              no open request is dropped. Every ready stays low
       request's line. Ready rising during the reset                   until the synchronized reset and the L2
@@ -40,10 +40,10 @@ R6    After rst_n with four walks open, the in-order        high      Responses 
 R7    With the macros counted inside the 52%, the outline   high      Utilization is the cell area over the core area      floorplan script, placed run
       gives macros 35% instead of about half, and the                 that the macros leave. The 256x128 stands upright    (runs/README.rst)
       84 um 256x128 cannot lie in the 61 um band.                     across the north row and the band.
-R8    Four misses to one set read the same state word       medium    Set words with an update pending are kept in flops   bench test=missq, test=random,
-      and pick one victim. A buffered hit update written              and updated on every write to their set. Victims and workload figure
-      later undoes a fill.                                            words are built from these copies. Training uses     l2_slots_per_cycle
-                                                                      idle slots.
+R8    Four misses to one set read the same state word       medium    Set words with an update pending are kept in flops   bench test=missq, test=lru,
+      and pick one victim. A buffered hit update written              and updated on every write to their set. Victims     test=random, workload figure
+      later undoes a fill.                                            and words are built from these copies. Training      l2_slots_per_cycle
+                                                                      uses idle slots.
 R9    A page that always hits the PTT is never touched in   medium    A PTT hit touches its linked L1 entry's recency in   bench test=ptt
       the L1, so the L1 evicts it and clears its PTT                  S3.
       entries, repeatedly.
@@ -72,7 +72,7 @@ C1    With the late change on, a store to a clean page      high      The stored
       the walker faults it, makes a load that merged with             read-only page hits and gets the attributes that
       it fault too.                                                   raise its fault. walk_rsp_fault never reports a
                                                                       missing write permission.
-C2    A count of 2 MB L2 entries reaches zero while one     high      A flag replaces the count. Every 2 MB fill sets it,  bench test=inval
+C2    A count of 2 MB L2 entries reaches zero while one     high      A flag replaces the count. Every 2 MB fill sets it,  bench test=inval, test=pfb
       is still valid, because a fill cannot read the                  and only the end of an invalidate-all, or of a
       entry that it evicts and its lookup may have seen an            full search that found no 2 MB entry with no 2 MB
       entry that another fill replaced. An invalidation               fill during it, clears it.

@@ -116,19 +116,19 @@ Every output is driven by a flip-flop. No input reaches an output through logic 
 A walk line holds eight PTEs in the RISC-V Sv48 layout, PTE i in walk_rsp_line[64*i+63:64*i].
 The fields used are listed in the following table.
 
-=========  ====  ===========================================
-Field      Bits  Use
-=========  ====  ===========================================
-V          0     valid
-R, W, X    1..3  read, write, execute permission
-U          4     user page
-G          5     global, matches every ASID
-A, D       6, 7  accessed, dirty
-PPN        45:10 physical page number
-=========  ====  ===========================================
+=========  =====  ===========================================
+Field      Bits   Use
+=========  =====  ===========================================
+V          0      valid
+R, W, X    1..3   read, write, execute permission
+U          4      user page
+G          5      global, matches every ASID
+A, D       6, 7   accessed, dirty
+PPN        45:10  physical page number
+=========  =====  ===========================================
 
-A PTE is a usable leaf when V is 1 and R or X is 1. A response whose requested PTE is not a usable leaf is treated as
-a fault, even with walk_rsp_fault at 0. lsN_rsp_attr returns PTE[7:0] of the
+A PTE is a usable leaf when V is 1 and R or X is 1. A response whose requested PTE is not a usable
+leaf is treated as a fault, even with walk_rsp_fault at 0. lsN_rsp_attr returns PTE[7:0] of the
 translation as the walker delivered it. The block stores with every translation the bit
 dok = D | ~W, which says that a store needs no dirty-state update. The base revision stores dok
 and never uses it. The walker never reports a missing write permission as walk_rsp_fault.
@@ -282,7 +282,7 @@ still be answered with the old ASID's translation, but never installs it in the 
 -------------------
 
 A write of the MAINT register issues the same operations through the same engine, with the operands
-in MAINT_ASID and MAINT_VPN_LO/HI. The inv_ port takes precedence when both wait. The APB write ends
+in MAINT_ASID and MAINT_VPN_LO/HI. The ``inv_`` port takes precedence when both wait. The APB write ends
 when the engine has accepted the operation. inv_done is not pulsed for an APB operation.
 STATUS.maint_busy is 1 until it completes.
 
@@ -378,7 +378,7 @@ L2 fill and L2 lookup of one set in adjacent cycles         the lookup sees the 
 prefetch buffer and L2 both hold the page                   the L2 answers and the prefetch buffer entry is dropped
 invalidation while a walk of a covered page is open         the walk is answered with a notice and installs nothing
 two fill notices due in one cycle                           one is sent, the other in a later cycle; order is free
-inv_ port and APB maintenance waiting in one cycle          the inv_ port operation is accepted first
+``inv_`` port and APB maintenance waiting in one cycle          the ``inv_`` port operation is accepted first
 ==========================================================  =========================================================
 
 11 Prefetch buffer and L2 replacement

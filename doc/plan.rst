@@ -41,7 +41,7 @@ Unit               Contents                                                 Macr
                    invalidation port, pseudo-LRU
 ``dtlb_missq``     eight miss entries merged by VPN and ASID, notices       none         3,000
 ``dtlb_l2``        slot arbiter, tag compare, data select, fill, sweep      16 x 256x64  6,000
-``dtlb_repl``      recency, dead bit and signature per way, reuse          256x128,     3,000
+``dtlb_repl``      recency, dead bit and signature per way, reuse           256x128,     3,000
                    counters, path history, pending set words                256x32
 ``dtlb_pfb``       16 PFB entries, distance counters, sampler               none         7,000
 ``dtlb_walk``      request queue, line register, PTE unpack                 none         2,500
@@ -228,7 +228,7 @@ drops responses to requests made before a reset.
 5 Maintenance
 =============
 
-The maintenance engine runs one operation at a time, from the inv_ port or from the APB MAINT
+The maintenance engine runs one operation at a time, from the ``inv_`` port or from the APB MAINT
 register. An invalidation first stops L2 service of misses (walk responses are still accepted and
 install nothing), then runs its L2 part, then commits. In the commit cycle the L1, the PTT and the
 PFB are invalidated and every miss-queue entry that has started its L2 lookup is marked to install
