@@ -223,8 +223,9 @@ The walker answers in request order and echoes the VPN and ASID of the request i
 response is compared with the oldest open request. If VPN and ASID are equal, that request is closed
 and served. Otherwise the response is accepted and dropped, and no request is closed. walk_rsp_ready
 is 1 while the line register is free and the block is out of reset and initialized. A response that
-arrives after an invalidation was accepted and before its commit, or that belongs to an entry marked
-by an invalidation, installs nothing, and its entry still sends its notice.
+arrives after an invalidation was accepted and before its commit, a line that was accepted earlier
+but not yet installed when the invalidation was accepted, and a response that belongs to an entry
+marked by an invalidation install nothing, and their entries still send their notices.
 
 7 Maintenance
 =============
@@ -328,7 +329,8 @@ way of the set among the valid ways.
 
 The APB slave follows the AMBA APB protocol with wait states. apb_pready is 0 in the setup phase and
 rises in the access phase when the transfer ends. A transfer crosses into the clk domain through a
-four-phase handshake and takes about five pclk cycles. A write that has reached the clk domain takes
+four-phase handshake and takes about five pclk cycles. The handshake needs at least three clk
+edges in every pclk period, which holds with ample margin at 1.176 ns against 10 ns. A write that has reached the clk domain takes
 effect. A transfer ends with apb_pslverr at 1 while the clk domain is in reset or has not yet seen
 the handshake at rest since its reset, and such a write has no effect. A transfer that was already
 waiting when rst_n was asserted always ends, however short the reset was. It ends with apb_pslverr,
@@ -345,8 +347,10 @@ of the core that holds the load/store unit, the walker and the maintenance sourc
 open on the east, west and south ports are dropped with it. lsN_req_ready, walk_rsp_ready and
 inv_ready are 0 while the synchronized reset is active and until the L2 initialization has written
 every set (about 260 cycles after the reset ends). The first lookup in the first cycle in which
-lsN_req_ready is 1 is answered. Walker responses that arrive after the reset for requests made before
-it match no open request and are dropped. Register values return to their reset values. While rst_n
+lsN_req_ready is 1 is answered. The walker shares rst_n and must discard its walks in progress, or
+answer all of them before it accepts the first request made after the reset. Walker responses that
+still arrive for requests made before the reset match no open request and are dropped, unless a new
+request of the same page and ASID is open, which such a response would serve. Register values return to their reset values. While rst_n
 is active the APB slave answers every transfer with apb_pslverr.
 
 9.2 presetn alone

@@ -280,7 +280,9 @@ The clk side exports its reset state to the pclk domain through a synchronizer. 
 stays set after the reset until the clk side has seen the request line at 0. While it is set, the APB
 slave ends every transfer with apb_pslverr and raises no request, and a transfer that was waiting is
 ended with an error and its request withdrawn. A reset of five clk cycles can fall between two pclk
-edges, so without the extension the waiting transfer would never end.
+edges, so without the extension the waiting transfer would never end. The held address, data and
+write flops of the pclk side have no reset, so that a presetn while the clk side samples them leaves
+stable values. The handshake needs at least three clk edges in every pclk period.
 
 6.3 Resets
 ----------
@@ -423,7 +425,9 @@ writable) in the PTT or the L1 as a miss, so that the walker marks the page dirt
 enables it. Everything it needs is in the base revision: the store bit on every lookup and walk
 request, the dok bit in the PTT, L1, L2 and PFB, and a reserved control bit. Because fills update in
 place, the change only gates the hit terms of the PTT, the L1, the L2 tag compare and the PFB with
-the store and dok bits. A store to a clean page that is not writable hits, so the load/store unit
+the store and dok bits. An L2 fill keeps choosing its way by the ungated tag match (VPN, size and
+ASID), so the dirty refill of a page replaces its clean copy rather than a second way. A store to a
+clean page that is not writable hits, so the load/store unit
 receives the attributes that raise its permission fault, and a load that merged with such a store is
 never made to fault. The PTT and L1 hit logic keeps at least 60 ps of setup slack at the slow corner
 for the added term.
