@@ -60,6 +60,34 @@ $(PLACED_DEF): $(LAYOUT_DIR)/place.sha
 	$(LAYOUT_STEPS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	test -s $@
 
+# ----------------------------------------------------------------------------
+# Placement repair, clock tree, routing and finish
+# ----------------------------------------------------------------------------
+
+# LAYOUT_STAGE tells the settings which stage runs, so that the corners and
+# threshold voltages of the later stages stay out of placement.
+$(RESIZED): $(LAYOUT_DIR)/resize.sha
+	$(LAYOUT_STEPS) LAYOUT_STAGE=resize do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	test -s $@
+
+$(CLOCKED): $(LAYOUT_DIR)/cts.sha
+	$(LAYOUT_STEPS) LAYOUT_STAGE=cts do-4_1_cts do-4_cts
+	test -s $@
+
+$(GLOBAL_ROUTED): $(LAYOUT_DIR)/grt.sha
+	$(LAYOUT_STEPS) LAYOUT_STAGE=grt do-5_1_grt
+	test -s $@
+
+$(ROUTED): $(LAYOUT_DIR)/route.sha
+	$(LAYOUT_STEPS) LAYOUT_STAGE=route do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	test -s $@
+
+$(FINAL_GDS): $(LAYOUT_DIR)/final.sha
+	$(LAYOUT_STEPS) LAYOUT_STAGE=final do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	test -s $(FINAL_DEF) && test -s $(FINAL_NETLIST) && test -s $@
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS)
+
 check-floorplan:
 	CHECK_PLACED=$(PLACED) CHECK_CONFIG=$(CHECK_CONFIG) \
 	    $(LAYOUT_TOOL) -threads $(THREADS) -exit $(CURDIR)/scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
@@ -72,9 +100,9 @@ check-floorplan:
 # The checker refuses a path through a link and inputs in its own folder, so
 # it runs in the real folder with its inputs one level below. The scan
 # outputs leave both sides, as the chains will drive them.
-EQ_DIR = $(realpath $(BUILD))/eqcheck
+EQ_DIR = $(realpath $(BUILD))/equiv
 
-$(BUILD)/eqcheck/pass: $(PLACED_DEF) $(SYNTH_DIR)/synth.sha
+$(BUILD)/equiv/pass: $(PLACED_DEF) $(SYNTH_DIR)/synth.sha
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTH_TOOL) ref --threads $(THREADS) --top $(DESIGN) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) -G L1_ENTRIES=$(L1_ENTRIES) \
 	    --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
