@@ -1,30 +1,44 @@
 # ----------------------------------------------------------------------------
-# Makefile   parsley_dtlb from RTL through global placement
+# Makefile   parsley_dtlb from RTL to the routed layout
 # ----------------------------------------------------------------------------
 
-DESIGN       = parsley_dtlb
-L1_ENTRIES  ?= 24
-THREADS      = 4
+DESIGN         = parsley_dtlb
+L1_ENTRIES    ?= 24
+THREADS        = 4
 
-RTL_FILES   ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
-FUNC_SDC     = $(CURDIR)/constraints/parsley_dtlb_func.sdc
-FLOW_CONFIG  = $(CURDIR)/flow/config.mk
-FLOW_SCRIPTS = $(addprefix $(CURDIR)/flow/,floorplan.tcl pdn.tcl scan.tcl)
-CHECK_CONFIG ?= $(FLOW_CONFIG)
+RTL_FILES     ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
+FUNC_SDC       = $(CURDIR)/constraints/parsley_dtlb_func.sdc
+FLOW_CONFIG    = $(CURDIR)/flow/config.mk
+FLOW_SCRIPTS   = $(addprefix $(CURDIR)/flow/,floorplan.tcl pdn.tcl scan.tcl)
+PLACE_SCRIPTS  = $(addprefix $(CURDIR)/flow/,post_place.tcl scan_stitch.tcl export.tcl)
+RESIZE_SCRIPTS = $(CURDIR)/flow/pre_detail_place.tcl
+CTS_SCRIPTS    = $(addprefix $(CURDIR)/flow/,pre_cts.tcl post_cts.tcl scan_reorder.tcl)
+GRT_SCRIPTS    = $(CURDIR)/flow/pre_global_route.tcl
+FINAL_SCRIPTS  = $(addprefix $(CURDIR)/flow/,final_report.tcl)
+CHECK_CONFIG  ?= $(FLOW_CONFIG)
 
-BUILD        = $(CURDIR)/build
-SYNTH_DIR    = $(BUILD)/synth
-LAYOUT_DIR   = $(BUILD)/layout
-RESULTS_DIR  = $(LAYOUT_DIR)/results/asap7/$(DESIGN)/base
-LOG_DIR      = $(LAYOUT_DIR)/logs/asap7/$(DESIGN)/base
-REPORTS_DIR  = $(LAYOUT_DIR)/reports/asap7/$(DESIGN)/base
+BUILD          = $(CURDIR)/build
+SYNTH_DIR      = $(BUILD)/synth
+LAYOUT_DIR     = $(BUILD)/layout
+RESULTS_DIR    = $(LAYOUT_DIR)/results/asap7/$(DESIGN)/base
+LOG_DIR        = $(LAYOUT_DIR)/logs/asap7/$(DESIGN)/base
+REPORTS_DIR    = $(LAYOUT_DIR)/reports/asap7/$(DESIGN)/base
 
-NETLIST      = $(SYNTH_DIR)/$(DESIGN).v
-FLOORPLAN    = $(RESULTS_DIR)/2_floorplan.odb
-PLACED       = $(RESULTS_DIR)/3_3_place_gp.odb
-PLACED_DEF   = $(RESULTS_DIR)/3_3_place_gp.def
+NETLIST        = $(SYNTH_DIR)/$(DESIGN).v
+FLOORPLAN      = $(RESULTS_DIR)/2_floorplan.odb
+PLACED         = $(RESULTS_DIR)/3_3_place_gp.odb
+PLACED_DEF     = $(RESULTS_DIR)/3_3_place_gp.def
+SCAN_CHAINS    = $(RESULTS_DIR)/4_scan_chains.txt
+RESIZED        = $(RESULTS_DIR)/3_place.odb
+CLOCKED        = $(RESULTS_DIR)/4_cts.odb
+GLOBAL_ROUTED  = $(RESULTS_DIR)/5_1_grt.odb
+ROUTED         = $(RESULTS_DIR)/5_route.odb
+FINAL_DEF      = $(RESULTS_DIR)/6_final.def
+FINAL_GDS      = $(RESULTS_DIR)/6_final.gds
+FINAL_NETLIST  = $(RESULTS_DIR)/6_final.v
 
-.PHONY: all synth floorplan outline place check-floorplan eqcheck clean FORCE
+.PHONY: all synth floorplan outline place check-floorplan equiv clean FORCE
+.PHONY: resize cts grt route final clock-report slvt-share scan-check
 
 all: place
 
@@ -41,10 +55,32 @@ place: $(PLACED_DEF)
 # The check runs every time, on the placed design and CHECK_CONFIG.
 check-floorplan: $(PLACED_DEF)
 
-eqcheck: $(BUILD)/eqcheck/pass
+equiv: $(BUILD)/equiv/pass
+
+# Each stage after placement runs again only when its own inputs or an
+# earlier stage's change.
+resize: $(RESIZED)
+
+cts: $(CLOCKED)
+
+grt: $(GLOBAL_ROUTED)
+
+route: $(ROUTED)
+
+final: $(FINAL_GDS)
+
+# project checks on the final layout
+clock-report: $(FINAL_DEF)
+	scripts/clock_report.sh $(FINAL_DEF) $(RESULTS_DIR)/6_final.spef
+
+slvt-share: $(FINAL_DEF)
+	SLVT_DESIGN=$(FINAL_DEF) tools/layout.sh scripts/slvt_share.tcl
+
+scan-check: $(FINAL_NETLIST)
+	scripts/scan_shift_check.sh $(FINAL_NETLIST) $(SCAN_CHAINS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/eqcheck
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -58,9 +94,10 @@ define refresh_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-# Floorplan settings are the part of flow/config.mk above its placement
-# section, so a placement setting leaves the floorplan as it is.
-FLOORPLAN_SETTINGS = $(shell sed '/^\# Placement/,$$d' $(FLOW_CONFIG) | sha256sum)
+# Each stage's settings are the part of flow/config.mk above the next
+# stage's section, so a later setting leaves the earlier stages as they are.
+settings_above = $(shell sed '/^\# $(1)/,$$d' $(FLOW_CONFIG) | sha256sum)
+FLOORPLAN_SETTINGS = $(call settings_above,Placement)
 
 $(SYNTH_DIR)/synth.sha: FORCE
 	$(call refresh_stamp,$(RTL_FILES) $(FUNC_SDC) $(CURDIR)/tools/synth.tcl,L1_ENTRIES=$(L1_ENTRIES))
@@ -69,6 +106,49 @@ $(LAYOUT_DIR)/floorplan.sha: $(NETLIST) FORCE
 	$(call refresh_stamp,$(NETLIST) $(FUNC_SDC) $(FLOW_SCRIPTS),$(FLOORPLAN_SETTINGS))
 
 $(LAYOUT_DIR)/place.sha: $(FLOORPLAN) FORCE
-	$(call refresh_stamp,$(LAYOUT_DIR)/floorplan.sha $(FLOW_CONFIG) $(CURDIR)/flow/export.tcl,)
+	$(call refresh_stamp,$(LAYOUT_DIR)/floorplan.sha $(PLACE_SCRIPTS),$(call settings_above,Placement repair))
+
+$(LAYOUT_DIR)/resize.sha: $(PLACED_DEF) FORCE
+	$(call refresh_stamp,$(LAYOUT_DIR)/place.sha $(RESIZE_SCRIPTS),$(call settings_above,Clock tree))
+
+$(LAYOUT_DIR)/cts.sha: $(RESIZED) FORCE
+	$(call refresh_stamp,$(LAYOUT_DIR)/resize.sha $(FUNC_SDC) $(CTS_SCRIPTS),$(call settings_above,Global route))
+
+$(LAYOUT_DIR)/grt.sha: $(CLOCKED) FORCE
+	$(call refresh_stamp,$(LAYOUT_DIR)/cts.sha $(GRT_SCRIPTS),$(call settings_above,Detailed route))
+
+$(LAYOUT_DIR)/route.sha: $(GLOBAL_ROUTED) FORCE
+	$(call refresh_stamp,$(LAYOUT_DIR)/grt.sha,$(call settings_above,Finish))
+
+$(LAYOUT_DIR)/final.sha: $(ROUTED) FORCE
+	$(call refresh_stamp,$(LAYOUT_DIR)/route.sha $(FINAL_SCRIPTS) $(FLOW_CONFIG),)
 
 include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Every step runs even after a failure, so one landing shows every miss; the
+# last line counts them.
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+CI_CHECKS      = lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-signoff ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in ci-signoff place check-floorplan equiv ci-early; do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "==== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+
+ci-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+include model/murphi/model.mk

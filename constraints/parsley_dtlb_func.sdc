@@ -87,12 +87,19 @@ set_input_delay  {*}$apb_clock -min 0    $apb_in
 set_output_delay {*}$apb_clock -max 5000 $apb_out
 set_output_delay {*}$apb_clock -min 0    $apb_out
 
-# south: test ports
-set scan_inputs [get_ports {scan_en scan_in*}]
+# south: test ports. Chain 15 holds the pclk flops of the APB slave, so its
+# ports are timed on pclk and the other chains' on clk.
+set core_chains  {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set scan_inputs  [get_ports [concat scan_en [lmap chain $core_chains { format {scan_in[%d]} $chain }]]]
+set scan_outputs [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
 set_input_delay  {*}$core_clock -max 590 $scan_inputs
 set_input_delay  {*}$core_clock -min 0   $scan_inputs
-set_output_delay {*}$core_clock -max 590 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
+set_output_delay {*}$core_clock -max 590 $scan_outputs
+set_output_delay {*}$core_clock -min 0   $scan_outputs
+set_input_delay  {*}$apb_clock  -max 590 [get_ports {scan_in[15]}]
+set_input_delay  {*}$apb_clock  -min 0   [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_clock  -max 590 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_clock  -min 0   [get_ports {scan_out[15]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs and crossings

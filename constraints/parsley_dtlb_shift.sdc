@@ -55,13 +55,21 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set apb_clock  [at_mean_arrival pclk]
 
-# every core port, scan ports included, has half the shift period
-set core_in  [get_ports {ls* walk_* inv_* scan_en scan_in*} -filter "direction == input"]
-set core_out [get_ports {ls* walk_* inv_* scan_out*} -filter "direction == output"]
+# Every core port, scan ports included, has half the shift period. Chain 15
+# holds the pclk flops of the APB slave, so its ports are timed on pclk.
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set core_scan_in  [lmap chain $core_chains { format {scan_in[%d]} $chain }]
+set core_scan_out [lmap chain $core_chains { format {scan_out[%d]} $chain }]
+set core_in  [concat [get_ports {ls* walk_* inv_* scan_en} -filter "direction == input"] [get_ports $core_scan_in]]
+set core_out [concat [get_ports {ls* walk_* inv_*} -filter "direction == output"] [get_ports $core_scan_out]]
 set_input_delay  {*}$core_clock -max 5000 $core_in
 set_input_delay  {*}$core_clock -min 0    $core_in
 set_output_delay {*}$core_clock -max 5000 $core_out
 set_output_delay {*}$core_clock -min 0    $core_out
+set_input_delay  {*}$apb_clock  -max 5000 [get_ports {scan_in[15]}]
+set_input_delay  {*}$apb_clock  -min 0    [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_clock  -max 5000 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_clock  -min 0    [get_ports {scan_out[15]}]
 
 # APB on pclk
 set apb_in  [get_ports apb_* -filter "direction == input"]

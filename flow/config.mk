@@ -12,7 +12,7 @@ KIT_DIR     := $(FLOW_HOME)/platforms/asap7
 export DESIGN_NAME            = parsley_dtlb
 export DESIGN_NICKNAME        = parsley_dtlb
 export PLATFORM               = asap7
-export ASAP7_USE_VT           = LVT
+export ASAP7_USE_VT           = LVT SLVT
 export CORNER                 = WC
 export SDC_FILE               = $(PROJECT_DIR)/constraints/parsley_dtlb_func.sdc
 export NUM_CORES              = 4
@@ -27,6 +27,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_L \
                                  DFFLQ*_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L \
                                  DHLx*_ASAP7_75t_L DLLx*_ASAP7_75t_L \
                                  SDF*_ASAP7_75t_L ICG*_ASAP7_75t_L
+
+# SLVT cells stand in the database from the start but serve only from the
+# clock tree on, so placement and its equivalence check see LVT alone.
+ifeq ($(filter cts grt route final,$(LAYOUT_STAGE)),)
+override DONT_USE_CELLS      += *_ASAP7_75t_SL
+endif
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -63,5 +69,63 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
 
-# checks, DEF and netlist
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/export.tcl
+# scan chains, checks, DEF and netlist
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/post_place.tcl
+
+# ----------------------------------------------------------------------------
+# Placement repair
+# ----------------------------------------------------------------------------
+
+export TNS_END_PERCENT        = 100
+export PRE_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/pre_detail_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Both corners are timed from the tree on, with the typical-only macro
+# views in each.
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+ifeq ($(filter cts grt route final,$(LAYOUT_STAGE)),)
+override CORNERS              =
+endif
+
+# The flow unsets SDC_FILE in its later stages, so the hooks read the
+# constraints under a name of their own.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/pre_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
+export CONSTRAINTS_SDC        = $(SDC_FILE)
+
+# Timing is repaired in POST_CTS_TCL, after the constraints are read again
+# with the tree's latencies.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -max_skew 40
+export SETUP_SLACK_MARGIN     = 0.0
+export HOLD_SLACK_MARGIN      = 15.0
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Setup and hold are repaired again on the global routes. The kit's LEF has
+# no antenna rules, so the repair is a check that finds nothing to mend.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/pre_global_route.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# Signals stay on M2 to M7 as the floorplan section sets, so M8 and M9 hold
+# the power grid alone.
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL   = $(PROJECT_DIR)/flow/final_report.tcl
+
+# The register file views have no layout, like the SRAMs.
+export GDS_ALLOW_EMPTY        = fake.*

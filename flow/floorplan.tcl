@@ -45,10 +45,14 @@ proc width_of  {inst} { expr {[[$inst getMaster] getWidth]  / double([[ord::get_
 proc height_of {inst} { expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 
 # Places go onto the 0.048 um track pitch, x upward so that neighbours never
-# overlap and y toward the core. A locked macro is left alone by the macro
+# overlap and y toward the core. The pins are then moved onto the M4 tracks
+# (offset 0.012 um), which a flipped macro misses by half a pitch, or the
+# router finds no access to them. A locked macro is left alone by the macro
 # placer of the next step. Returns the macro's east edge.
 proc put_macro {inst x y orientation {y_toward up}} {
-    set pitch 0.048
+    set pitch  0.048
+    set offset 0.012
+    set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
     set x [expr {ceil($x / $pitch - 1e-6) * $pitch}]
     if {$y_toward eq "up"} {
         set y [expr {ceil($y / $pitch - 1e-6) * $pitch}]
@@ -56,6 +60,18 @@ proc put_macro {inst x y orientation {y_toward up}} {
         set y [expr {floor($y / $pitch + 1e-6) * $pitch}]
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+
+    set pin [$inst findITerm clk]
+    if {$pin eq "NULL"} { set pin [$inst findITerm wclk] }
+    set box [$pin getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set off_track [expr {fmod($centre - $offset + 1e-6, $pitch) - 1e-6}]
+    if {$off_track > 1e-4} {
+        set shift [expr {$y_toward eq "up" ? $pitch - $off_track : -$off_track}]
+        set y [expr {round(($y + $shift) * 1000) / 1000.0}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    }
     $inst setPlacementStatus LOCKED
     return [expr {[[$inst getBBox] xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -73,7 +89,8 @@ set north_free    [expr {$core_width - 8 * $macro_width - $state_width}]
 set pair_channel  5.0
 set state_gap     4.0
 set east_strip    3.0
-set west_strip    [expr {$north_free - 4 * $pair_channel - $state_gap - $east_strip}]
+set pair_gap      0.192
+set west_strip    [expr {$north_free - 4 * $pair_channel - $state_gap - $east_strip - 4 * $pair_gap}]
 if {$west_strip < 8.0} {
     utl::error FLW 2 "north row leaves $west_strip um at the west end; the outline is too narrow"
 }
@@ -102,15 +119,19 @@ for {set way 0} {$way < 8} {incr way} {
     put_macro [lindex $data_macros $way] $x $south_y $south_orient up
     set x $east
 
+    # Pairs stand back to back a few tracks apart, because the M4
+    # obstructions along the macros' back edges may not touch.
     if {$way % 2 == 0} {
         set x [expr {$x + $pair_channel}]
+    } else {
+        set x [expr {$x + $pair_gap}]
     }
 
     # The 256x128 is taller than the row, so it runs from the north edge into
     # the band beside the L2 control, with its clock and address pins there.
     if {$way == 3} {
         set state_x [expr {$x + $state_gap}]
-        set x [put_macro $state_macro $state_x [expr {$core_top - [height_of $state_macro]}] MX down]
+        set x [expr {[put_macro $state_macro $state_x [expr {$core_top - [height_of $state_macro]}] MX down] + $pair_gap}]
     }
 }
 
@@ -178,6 +199,15 @@ for {set way 0} {$way < 8} {incr way 2} {
 }
 set tag3 [[lindex $tag_macros 3] getBBox]
 add_blockage [expr {[$tag3 xMax] / double($dbu)}] $north_y [expr {$state_x}] $core_top $channel_density
+
+# The south row has no macro below the 256x128. Left open, that gap draws
+# the L2 data select between the data macros, so the read data crosses them
+# sideways on M6, their only free horizontal layer. Screened, the select
+# gathers in the band, where the channels lead.
+set gap_density 20.0
+set data3 [[lindex $data_macros 3] getBBox]
+set data4 [[lindex $data_macros 4] getBBox]
+add_blockage [expr {[$data3 xMax] / double($dbu)}] $south_y [expr {[$data4 xMin] / double($dbu)}] $band_bottom $gap_density
 
 # The density beside the PTT macros is capped, so the late change to the
 # hit select finds free sites there.

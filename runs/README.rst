@@ -35,11 +35,27 @@ gp-l1-32-gap6          global placement  +62.5     0.0       +10.5     0.099; tr
 gp-l1-32-gap8          global placement  +96.8     0.0       +10.5     0.098; trial route 235     not run  8,422
                                                                        tracks on 228 edges
 gp-l1-24               global placement  +72.5     0.0       +10.4     0.0999                     not run  7,699
+route-l1-24, pass 1    detailed route    +167.8    0.0       +15.0     38 tracks on 38 edges      5        not taken
+route-l1-24, pass 2    GDS               +121.9    0.0       +1.8      75 tracks on 73 edges      0        8,596
+route-l1-24, pass 3    GDS               +159.1    0.0       +6.7      13 tracks on 13 edges      0        8,553
+route-l1-24, pass 4    GDS               +160.0    0.0       +11.5     5 tracks on 5 edges        0        8,208
+route-l1-24, pass 5    GDS               +120.7    0.0       +12.9     11 tracks on 11 edges      0        8,202
 =====================  ================  ========  ========  ========  =========================  =======  ===========
 
 The trial run fp-l1-32-trial stood on the plan's outline of 191.214 um x
 147.690 um and only measured the netlist, so its area is that at the
 floorplan.
+
+The route-l1-24 rows differ from the others. Their timing is that after
+repair at both corners (SS and FF) with propagated clocks. Pass 1 gives the
+flow's figures at global route, and passes 2 to 5 give sign-off's on
+extracted wires in the functional mode, setup at the slow corner and hold at
+the fast one. Overflow is that at the end of global route, DRC the router's
+count after detailed routing, and area the standard-cell area of the routed
+layout without fill and taps. Pass 1 ended after detailed routing, before
+the macro spacing was mended (route-l1-24.rst, section 2.3). Pass 5 is the
+layout that ``make final`` builds. It passed sign-off's slack, electrical and
+clocks groups, and its other groups are listed in route-l1-24.rst.
 
 2 Size parameter
 ================
@@ -77,12 +93,20 @@ Each run that decided something has a record of its own:
   Its pictures are in ``gp-l1-24/``.
 * ``gp-l1-32-state-gap.rst`` keeps the 4 um gap before the state macro's
   pins after two wider ones.
+* ``cts-trunk-trials.rst`` compares hand trunks with the tree builder's own
+  tree and decides the clock tree.
+* ``route-l1-24.rst`` takes the 24-entry design from scan stitching to the
+  GDS, with the fixes of legalization, macro pin access, macro spacing, M6
+  congestion, the pclk chain's port timing, port buffers and the scan order.
+  Its picture is in ``route-l1-24/``.
 
 4 Reproduction
 ==============
 
 The stages run from the top-level ``Makefile``: ``make synth``, ``make
-floorplan``, ``make place``, ``make check-floorplan`` and ``make eqcheck``,
+floorplan``, ``make place``, ``make check-floorplan`` and ``make equiv``,
+then ``make resize``, ``cts``, ``grt``, ``route`` and ``final``, with ``make
+scan-check``, ``clock-report`` and ``slvt-share`` on the final layout,
 with ``make outline`` to derive the outline from the floorplan's netlist and
 ``L1_ENTRIES=N`` for another size. A stage runs again only when the content
 of one of its inputs changes. The pictures of a run come from

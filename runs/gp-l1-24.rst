@@ -36,7 +36,7 @@ Die                    192.780 um x 148.770 um, 1.08 um margin, 1.296:1
 Utilization            52.1% beside the macros, macros 49.8% of the core
 =====================  ==============================================
 
-The run was made by ``make place``, ``make check-floorplan``, ``make eqcheck``
+The run was made by ``make place``, ``make check-floorplan``, ``make equiv``
 and ``signoff run --early`` on the placed DEF, on the commit that sets 24
 entries.
 

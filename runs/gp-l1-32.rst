@@ -16,7 +16,7 @@ whether the design closes at 850 MHz at the slow corner before the clock
 tree. The goal for this stage is a worst setup slack no worse than -59 ps
 with 5% OCV, the 10% derate of the typical-only macro views and 35 ps of
 uncertainty. It was made by ``make place``, followed by ``make
-check-floorplan`` and ``make eqcheck``.
+check-floorplan`` and ``make equiv``.
 
 2 Floorplan
 ===========
@@ -125,7 +125,7 @@ signals up to M8:
     check_floorplan: 1 misses
     make: *** [tools/tools.mk:59: check-floorplan] Error 1
 
-``make eqcheck`` proved the placed netlist equal to the RTL with ``scan_en``
+``make equiv`` proved the placed netlist equal to the RTL with ``scan_en``
 held at 0 and the scan outputs removed from both sides, in 23 s. The early
 sign-off (``signoff run ... --early`` on the placed DEF) passed its lock,
 placement, sdc, constrained and exceptions checks in both modes. It was run

@@ -317,7 +317,8 @@ if {!$pin_misses} { pass pin_sides "ls* east, walk_* west, south ports at the we
 # ----------------------------------------------------------------------------
 
 # Every flop is a mux-D scan flop whose SE comes from scan_en, through the
-# port buffer and any tree of buffers and inverter pairs; clock gates stay.
+# port buffer and any tree of buffers and inverter pairs (clock-class
+# inverters too); clock gates stay.
 proc source_net {net} {
     set inverted 0
     for {set depth 0} {$depth < 32} {incr depth} {
@@ -327,7 +328,7 @@ proc source_net {net} {
         }
         if {$driver eq ""} break
         set master [[$driver getMaster] getName]
-        if {[string match INV* $master]} {
+        if {[regexp {^(CK)?INV} $master]} {
             set inverted [expr {!$inverted}]
         } elseif {![regexp {^(BUF|HB)} $master]} {
             break

@@ -2,12 +2,13 @@
 # pictures.tcl   Placement and congestion pictures of a placed DEF
 # ----------------------------------------------------------------------------
 
-# Usage: PICTURE_DEF=3_3_place_gp.def PICTURE_DIR=runs/NAME
+# Usage: PICTURE_DEF=3_3_place_gp.def|6_final.def PICTURE_DIR=runs/NAME
 # QT_QPA_PLATFORM=offscreen openroad -threads 4 -exit scripts/pictures.tcl
 
 set kit $::env(FLOW_HOME)/platforms/asap7
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach name {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
     read_lef $kit/lef/$name.lef
 }

@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/parsley_dtlb.v"
-def   = "build/layout/parsley_dtlb_final.def"
-gds   = "build/layout/parsley_dtlb_final.gds"
+def   = "build/layout/results/asap7/parsley_dtlb/base/6_final.def"
+gds   = "build/layout/results/asap7/parsley_dtlb/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -58,6 +58,22 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 mode = "func"
+
+# The parent grid lands on every second M9 strap of each net and every
+# 43.2 um along it, two pitches of the block's own mesh.
+[power.sources]
+VDD = [
+    ["M9", 5.68, 10.8], ["M9", 48.88, 10.8], ["M9", 92.08, 10.8], ["M9", 135.28, 10.8], ["M9", 178.48, 10.8],
+    ["M9", 5.68, 54.0], ["M9", 48.88, 54.0], ["M9", 92.08, 54.0], ["M9", 135.28, 54.0], ["M9", 178.48, 54.0],
+    ["M9", 5.68, 97.2], ["M9", 48.88, 97.2], ["M9", 92.08, 97.2], ["M9", 135.28, 97.2], ["M9", 178.48, 97.2],
+    ["M9", 5.68, 140.4], ["M9", 48.88, 140.4], ["M9", 92.08, 140.4], ["M9", 135.28, 140.4], ["M9", 178.48, 140.4],
+]
+VSS = [
+    ["M9", 24.68, 10.8], ["M9", 67.88, 10.8], ["M9", 111.08, 10.8], ["M9", 154.28, 10.8],
+    ["M9", 24.68, 54.0], ["M9", 67.88, 54.0], ["M9", 111.08, 54.0], ["M9", 154.28, 54.0],
+    ["M9", 24.68, 97.2], ["M9", 67.88, 97.2], ["M9", 111.08, 97.2], ["M9", 154.28, 97.2],
+    ["M9", 24.68, 140.4], ["M9", 67.88, 140.4], ["M9", 111.08, 140.4], ["M9", 154.28, 140.4],
+]
 
 [power.macro_mw]
 fakeram_256x64    = 1.5
