@@ -356,7 +356,9 @@ is active the APB slave answers every transfer with apb_pslverr.
 9.2 presetn alone
 -----------------
 
-presetn resets the APB slave in the pclk domain only. Translation and maintenance go on, and the clk
+presetn resets the APB slave in the pclk domain only. It must be held low across at least two rising
+edges of pclk, because a shorter pulse can let the slave end an abandoned transfer in the setup
+phase of the next one. Translation and maintenance go on, and the clk
 domain registers keep their values. A transfer in progress when presetn is asserted is abandoned. A
 write that had reached the clk domain takes effect, and otherwise none does. The first transfer that
 starts in the first pclk cycle after presetn ends is served normally.
