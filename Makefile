@@ -152,3 +152,31 @@ ci-signoff:
 ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 include model/murphi/model.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole sign-off, then the project's own checks of the targets that the
+# command does not measure. Every step runs; the last line counts them.
+.PHONY: signoff signoff-run reset-check reset-check-netlist
+
+signoff:
+	@passed=0; failed=0; \
+	for step in final signoff-run check-floorplan equiv reset-check reset-check-netlist \
+	            scan-check clock-report slvt-share; do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "==== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG)
+
+reset-check:
+	scripts/reset_x_check.sh
+
+reset-check-netlist: $(FINAL_NETLIST)
+	scripts/reset_x_check.sh --work $(BUILD)/reset_x_check_netlist $(FINAL_NETLIST)

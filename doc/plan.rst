@@ -24,6 +24,14 @@ ordering rules are given in the interface document (doc/interface.rst), which is
 verification. This document gives the organization, the sizes, the floorplan, the clocking and the
 budgets.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 3e8eace, which set ``L1_ENTRIES`` to 24. The frozen netlist has 45,362
+cells after synthesis (22 macros included) and 51,673 placed standard cells, and the outline of
+section 8.1 is fixed from it at a die of 192.780 um by 148.770 um. Later RTL changes need a reason
+from a report, a review or a failing test.
+
 2 Units
 =======
 
@@ -371,12 +379,21 @@ macros is capped so that the late change fits.
 
 The clk pin is at the south-west corner. The farthest sinks are the PTT macros and L1 flops at the
 east end of the band and the clock pins of the eastern tag macros at the band's north edge, about
-290 um away. A placed trunk of SLVT buffers on M6 and M7 with a non-default rule carries the clock to
-the middle of the band, and a balanced tree serves the registers and macros from there. The budget is
-110 ps for the trunk and 190 ps for the tree, which with 5% OCV is 315 ps against the 350 ps limit,
-with 80 ps of skew. The macro clock pins are kept on the register tree. The north-row macros are
+290 um away. The plan was a placed trunk of SLVT buffers to the middle of the band and a balanced
+tree below it, with a budget of 110 ps for the trunk and 190 ps for the tree, which with 5% OCV is
+315 ps against the 350 ps limit, with 80 ps of skew.
+
+Hand-placed trunks were tried and rejected (runs/cts-trunk-trials.rst). Built on the trunk's end,
+the tree builder grew an unbalanced tree behind every clock gate, and held as fixed cells the trunk
+added levels. The tree is therefore built by the tree builder from the port in SLVT cells. Its root
+buffers run about 135 um along the band on M6 and M7 with the builder's double-spacing rule and
+act as the trunk, and every macro clock pin gets a leaf buffer of its own inside the register tree.
+In run route-l1-24 the extracted insertion delay is 228 ps at the slow corner and 152 ps at the fast
+one, with 38 ps and 27 ps of skew over registers and macro clock pins. The north-row macros are
 placed in MX or R180 because their clock pins would otherwise sit at the north edge, 330 to 390 um
 from the clock pin.
+
+pclk has a small tree of its own for the 88 flops of the APB slave.
 
 10 Power grid
 =============

@@ -34,8 +34,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default via arrays above M6 break the deck's cut spacing, so the
-# stacks from M5 to M8 and from M8 to M9 get wider cut pitches.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+# stacks from M5 to M8 and from M8 to M9 get wider cut pitches. The M5 to M8
+# stack is held to four rows of cuts, because its landing on M6 under a
+# 1.6 um M8 strap is otherwise taller than the 0.64 um that M6 allows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
