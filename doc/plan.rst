@@ -388,8 +388,9 @@ the tree builder grew an unbalanced tree behind every clock gate, and held as fi
 added levels. The tree is therefore built by the tree builder from the port in SLVT cells. Its root
 buffers run about 135 um along the band on M6 and M7 with the builder's double-spacing rule and
 act as the trunk, and every macro clock pin gets a leaf buffer of its own inside the register tree.
-In run route-l1-24 the extracted insertion delay is 228 ps at the slow corner and 152 ps at the fast
-one, with 38 ps and 27 ps of skew over registers and macro clock pins. The north-row macros are
+In run signoff-l1-24 the extracted insertion delay is 231 ps at the slow corner and 156 ps at the
+fast one, with 40 ps and 28 ps of skew over registers and macro clock pins
+(scripts/clock_report.sh). The north-row macros are
 placed in MX or R180 because their clock pins would otherwise sit at the north edge, 330 to 390 um
 from the clock pin.
 
@@ -399,10 +400,13 @@ pclk has a small tree of its own for the 88 flops of the APB slave.
 =============
 
 The grid uses M1 and M2 rails, M5 and M6 straps that also reach the macros' M4 pins, and an M8 and M9
-mesh. M7 carries only vias for power. The grid is fed at M9 points at the parent grid's pitch. The
+mesh. M7 carries only vias for power. The stack from M5 to M8 is held to four rows of cuts, because its landing
+on M6 under a 1.6 um M8 strap is otherwise taller than M6 allows. The grid is fed at M9 points at the parent grid's pitch. The
 macro powers for the drop analysis are given in section 7, 31.5 mW in all. The static drop limit of
 the specification is 3% per rail. The block is flat, so the whole limit is its own, and the drop of
-the parent grid above the feed points is not part of this figure.
+the parent grid above the feed points is not part of this figure. In run signoff-l1-24 the drop was 10.5% on VDD and 13.5% on VSS, at the
+PTT register files, with 93.9 mW of macro power from the kit's placeholder views plus the
+specification's figures. This target is open (runs/signoff-l1-24.rst).
 
 11 Timing budgets
 =================

@@ -40,6 +40,7 @@ route-l1-24, pass 2    GDS               +121.9    0.0       +1.8      75 tracks
 route-l1-24, pass 3    GDS               +159.1    0.0       +6.7      13 tracks on 13 edges      0        8,553
 route-l1-24, pass 4    GDS               +160.0    0.0       +11.5     5 tracks on 5 edges        0        8,208
 route-l1-24, pass 5    GDS               +120.7    0.0       +12.9     11 tracks on 11 edges      0        8,202
+signoff-l1-24, pass 6  whole sign-off    +151.0    0.0       +11.7     3 tracks on 3 edges        0        8,219
 =====================  ================  ========  ========  ========  =========================  =======  ===========
 
 The trial run fp-l1-32-trial stood on the plan's outline of 191.214 um x
@@ -54,8 +55,9 @@ the fast one. Overflow is that at the end of global route, DRC the router's
 count after detailed routing, and area the standard-cell area of the routed
 layout without fill and taps. Pass 1 ended after detailed routing, before
 the macro spacing was mended (route-l1-24.rst, section 2.3). Pass 5 is the
-layout that ``make final`` builds. It passed sign-off's slack, electrical and
-clocks groups, and its other groups are listed in route-l1-24.rst.
+layout that ``make final`` built before the power via stack was mended. Pass 6
+is the layout of the current commit, and its figures are those of the whole
+sign-off run (signoff-l1-24.rst).
 
 2 Size parameter
 ================
@@ -91,6 +93,8 @@ Each run that decided something has a record of its own:
   ``gp-l1-32/``.
 * ``gp-l1-24.rst`` sets 24 entries and places them on the fixed outline.
   Its pictures are in ``gp-l1-24/``.
+* ``signoff-l1-24.rst`` is the whole sign-off of the routed design, with its
+  faults, fixes and open items. Its picture is in ``signoff-l1-24/``.
 * ``gp-l1-32-state-gap.rst`` keeps the 4 um gap before the state macro's
   pins after two wider ones.
 * ``cts-trunk-trials.rst`` compares hand trunks with the tree builder's own
