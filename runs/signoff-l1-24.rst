@@ -101,7 +101,10 @@ placeholder power and a denser M5 and M6 grid over the east band.
 
 The mutation check caught 24 of 30 mutants over all modules, two fewer than
 the bench did before its last changes, which moved the stimulus of the
-invalidation cases (tb/README.rst, section 7).
+invalidation cases. Each of the two survivors (19 and 21) broke the compare of
+a single L1 or prefetch-buffer entry. The bench of commit 7a42b6f reaches
+every entry in those cases, and the mutation check alone then caught 26 of 30
+and 18 of 20 (tb/README.rst, section 7).
 
 The record check needs ``runs/signoff.csv``, which a whole run with
 ``--record`` writes.

@@ -18,11 +18,12 @@ failed three:
 - `ir`: static drop 10.5% on VDD and 13.5% on VSS against 3%, at the PTT register files. Most of the
   93.9 mW of macro power comes from the kit's placeholder Liberty views on top of the
   specification's 31.5 mW, and the grid below M9 is weak. Open.
-- `mutants`: 24 of 30 caught over all modules in that run (26 needed), 18 of 20 in control logic.
-  See [tb/README.rst](tb/README.rst), section 7.
+- `mutants`: 24 of 30 caught over all modules in that run (26 needed). The bench of commit 7a42b6f
+  reaches every L1 and prefetch-buffer entry in its invalidation cases and catches 26 of 30 and 18
+  of 20 in the mutation check alone ([tb/README.rst](tb/README.rst), section 7), which CI runs.
 - `record`: `runs/signoff.csv` is written by a whole run with `--record`.
 
-These stand in [signoff/pending](signoff/pending). The RTL is frozen at commit 3e8eace with
+The drop and the record stand in [signoff/pending](signoff/pending). The RTL is frozen at commit 3e8eace with
 `L1_ENTRIES` = 24 ([doc/plan.rst](doc/plan.rst), section 1). The late-change ECO (hardware dirty-state
 update) is not built: CTRL bit 3 is reserved and the dok bit is stored in every structure. The
 project's own checks (floorplan, reset X, scan shift, clock insertion and skew, SLVT share) pass on
