@@ -172,8 +172,11 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-run: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 reset-check:
 	scripts/reset_x_check.sh
