@@ -41,6 +41,7 @@ route-l1-24, pass 3    GDS               +159.1    0.0       +6.7      13 tracks
 route-l1-24, pass 4    GDS               +160.0    0.0       +11.5     5 tracks on 5 edges        0        8,208
 route-l1-24, pass 5    GDS               +120.7    0.0       +12.9     11 tracks on 11 edges      0        8,202
 signoff-l1-24, pass 6  whole sign-off    +151.0    0.0       +11.7     3 tracks on 3 edges        0        8,219
+make signoff, clean    whole sign-off    +151.0    0.0       +11.7     3 tracks on 3 edges        0        8,219
 =====================  ================  ========  ========  ========  =========================  =======  ===========
 
 The trial run fp-l1-32-trial stood on the plan's outline of 191.214 um x

@@ -106,5 +106,24 @@ a single L1 or prefetch-buffer entry. The bench of commit 7a42b6f reaches
 every entry in those cases, and the mutation check alone then caught 26 of 30
 and 18 of 20 (tb/README.rst, section 7).
 
-The record check needs ``runs/signoff.csv``, which a whole run with
-``--record`` writes.
+5 Make signoff from a clean checkout
+====================================
+
+``make signoff SIGNOFF_FLAGS=--record`` was run on a clean clone of commit
+4bc7d52. It rebuilt the design from synthesis to GDS, ran the whole sign-off
+and the project's own checks in 51 minutes 27 seconds of wall time, with
+5.8 GB as the largest resident set of any one process (GNU time). The layout
+was the same as that of the second run: the drop figures agreed to the
+digit. The sign-off verdict was SIGNOFF FAIL with 27 groups passed, ir open
+on its pending rows, and record failed only because its pending row had
+nothing left to cover. Mutants passed (26 of 30 and 18 of 20 with the bench of
+that commit). The run wrote ``runs/signoff.csv``, which is committed, and the
+record row was taken out of the pending list, so the next whole run is
+expected to end as SIGNOFF OPEN with ir as its only open item. Eight of the
+nine make steps passed, the ninth being that sign-off verdict.
+
+::
+
+    SIGNOFF FAIL parsley_dtlb (not signed off): 27 passed; failed: record; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+    8 passed, 1 failed
+

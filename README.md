@@ -21,9 +21,11 @@ failed three:
 - `mutants`: 24 of 30 caught over all modules in that run (26 needed). The bench of commit 7a42b6f
   reaches every L1 and prefetch-buffer entry in its invalidation cases and catches 26 of 30 and 18
   of 20 in the mutation check alone ([tb/README.rst](tb/README.rst), section 7), which CI runs.
-- `record`: `runs/signoff.csv` is written by a whole run with `--record`.
+- `record`: `runs/signoff.csv` was missing. A clean-checkout `make signoff SIGNOFF_FLAGS=--record`
+  on commit 4bc7d52 (51 minutes, 27 groups passed, ir open, mutants passed) wrote it, and it is now
+  committed.
 
-The drop and the record stand in [signoff/pending](signoff/pending). The RTL is frozen at commit 3e8eace with
+The drop stands in [signoff/pending](signoff/pending). The RTL is frozen at commit 3e8eace with
 `L1_ENTRIES` = 24 ([doc/plan.rst](doc/plan.rst), section 1). The late-change ECO (hardware dirty-state
 update) is not built: CTRL bit 3 is reserved and the dok bit is stored in every structure. The
 project's own checks (floorplan, reset X, scan shift, clock insertion and skew, SLVT share) pass on
