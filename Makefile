@@ -152,6 +152,7 @@ ci-signoff:
 ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 include model/murphi/model.mk
+include flow/views/views.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

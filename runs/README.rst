@@ -104,6 +104,8 @@ Each run that decided something has a record of its own:
   GDS, with the fixes of legalization, macro pin access, macro spacing, M6
   congestion, the pclk chain's port timing, port buffers and the scan order.
   Its picture is in ``route-l1-24/``.
+* ``views-base.rst`` makes and checks the hand-off views of the routed base
+  revision.
 
 4 Reproduction
 ==============

@@ -1,0 +1,372 @@
+..
+   ----------------------------------------------------------------------------
+   integration.rst   Integration notes for the chip team
+   ----------------------------------------------------------------------------
+
+==================================
+Parsley-DTLB integration notes
+==================================
+
+1 Block
+=======
+
+Parsley-DTLB is the data TLB of one CPU core. It is a flat hard block in ASAP7, built for 850 MHz
+at the slow corner, with about 57,000 standard cells and 22 SRAM and register file macros. Its
+function, ports and registers are stated in the interface document (doc/interface.rst). This
+document gives what the parent needs to place, connect, time and test the block. The main figures
+of the routed base revision are given in the following table.
+
+======================  ==============================================================
+Item                    Value
+======================  ==============================================================
+Outline                 192.780 um x 148.770 um, origin at the south-west corner
+Signal routing          M2 to M7, with M8 and M9 kept for the power grid
+Supply pins             VDD and VSS, nine M9 straps each (section 7)
+Signal ports            1,166 in the routed base revision (section 6)
+Clocks                  clk at 1.176 ns, pclk at 10 ns, asynchronous to each other
+Modes                   ``func`` and ``shift`` (scan shift at 10 ns)
+Corners                 slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C)
+======================  ==============================================================
+
+2 Views
+=======
+
+2.1 Contents
+------------
+
+``make views`` writes the hand-off views of the base revision into ``build/views/base/``, and
+``make views-eco`` those of the ECO revision into ``build/views/eco/``. Nothing under ``build/`` is
+committed. The files of one revision are listed in the following table.
+
+==================================  ==================================================================
+File                                Contents
+==================================  ==================================================================
+parsley_dtlb.gds                    layout, a copy of the flow's final GDS
+parsley_dtlb.v                      final netlist, a copy of the flow's
+parsley_dtlb.lef                    abstract (write_abstract_lef) with VDD and VSS as pins
+parsley_dtlb_slow.lib               timing model at the slow corner, functional mode
+parsley_dtlb_fast.lib               timing model at the fast corner, functional mode
+parsley_dtlb_slow.spef              parasitics extracted from the routed database
+parsley_dtlb_fast.spef              the same parasitics as the slow file (section 2.2)
+parsley_dtlb_func.sdc               constraints of the functional mode, as signed off
+parsley_dtlb_shift.sdc              constraints of the scan shift mode, as signed off
+parsley_dtlb_pins.txt               pin order, one line per pin (section 6)
+parsley_dtlb_pins_summary.txt       pin order by edge and by bus
+parsley_dtlb_port_timing_*.rpt      worst slack by interface and at the macros, per corner
+times.txt                           wall time of each step
+==================================  ==================================================================
+
+2.2 How they are made
+---------------------
+
+Each model, abstract and extraction is written by a run of its own of the router's OpenROAD
+commands (``flow/views/``), from the routed database of the revision. The timing models come from
+one run per corner with only that corner's libraries loaded, because a run with both corners
+loaded gives the fast model the slow clock-to-output delays. They are written from a copy
+of the functional SDC without ``set_driving_cell``, because the model would otherwise count the
+driver of the clock port into every arc. The models leave out the exceptions given with ``-to``,
+which are those between clk and pclk. No port path runs between the clocks (the port timing
+reports count them), so the port arcs do not depend on those exceptions.
+
+The parasitics are extracted with the kit's rules (``rcx_patterns.rules``), as the flow's final
+report does. The kit has one set of rules, so the fast file is a copy of the slow one and the
+corners differ only in their cell libraries, as at sign-off.
+
+The SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off command, whose ``at_mean_arrival``
+sets each port budget against the mean clock arrival at the registers. A parent that reads them
+must provide that file or replace the reference by the latencies of section 3.
+
+2.3 Revisions and inputs
+------------------------
+
+The inputs of a revision are make variables with the defaults of the following table. Any of them
+can be given on the command line.
+
+=====================  ===============================================================
+Variable               Default
+=====================  ===============================================================
+``VIEWS_REVISION``     ``base`` (``eco`` for ``views-eco``)
+``VIEWS_RESULTS``      ``build/layout/results/asap7/parsley_dtlb/base``
+``ECO_RESULTS``        ``build/eco/layout/results/asap7/parsley_dtlb/base``
+``VIEWS_ODB``          ``$(VIEWS_RESULTS)/6_final.odb``
+``VIEWS_DEF``          ``$(VIEWS_RESULTS)/6_final.def``
+``VIEWS_GDS``          ``$(VIEWS_RESULTS)/6_final.gds``
+``VIEWS_NETLIST``      ``$(VIEWS_RESULTS)/6_final.v``
+``VIEWS_CONSTRAINTS``  ``constraints``
+=====================  ===============================================================
+
+The layout files are only read. A digest of their content decides which views are rebuilt, so
+``make views`` never starts the flow.
+
+2.4 Checks
+----------
+
+``make views`` ends with ``scripts/check_views.py``, which compares every view with the routed DEF
+of the revision and fails on any difference. The checks are listed in the following table.
+
+=======  ============================================================================================
+Check    Condition
+=======  ============================================================================================
+gds      one top cell, parsley_dtlb, whose extent is the die
+netlist  the top module has exactly the DEF's ports
+lef      complete file, CLASS BLOCK, SIZE equal to the DEF's die and to ``DIE_AREA`` of the flow
+         settings, every signal pin on its DEF layer, VDD and VSS with the DEF's straps
+liberty  OpenSTA reads each file, one cell with exactly the DEF's ports, clk and pclk as clocks
+corners  the fast model's clock-to-output delays and voltage differ from the slow model's the right
+         way, so neither carries the other corner
+spef     complete file of parsley_dtlb, every DEF port, every routed DEF net and no other net
+sdc      each mode's file equals the committed constraints
+pins     every DEF port once on an edge, orders along each edge from 1 without gaps, every strap
+=======  ============================================================================================
+
+The script also compares the ports of the top-level RTL with the layout and prints a note where
+they differ, without failing, because the views must follow the layout they were made from. On
+the base revision every check passed, with the note that ls_fill_asid[15:0] and walk_idle are in
+the RTL and not yet in the layout. Two clean builds took 60 s and 87 s, most of it in the two
+timing models and the check. The runs, their step times and a failing case are recorded in
+runs/views-base.rst.
+
+3 Clocks
+========
+
+The block has two clocks, which are given in the following table. No clock is generated or
+divided inside the block.
+
+=======  ========  ==========  ==========  ============================================
+Clock    Port      func        shift       Domain
+=======  ========  ==========  ==========  ============================================
+clk      clk       1.176 ns    10 ns       everything but the APB slave
+pclk     pclk      10 ns       10 ns       APB slave and its half of the handshake
+=======  ========  ==========  ==========  ============================================
+
+The clocks are asynchronous. Every path between them goes through two-flop synchronizers or is
+qualified by them, and is bounded inside the block by one core period. The parent must not time
+them against each other. Setup uncertainty is 35 ps and hold uncertainty 8 ps.
+
+Each clock has its own tree inside the block. The insertion delays of the timing models, from the
+clock port to the registers at a 20 ps clock slew, are given in the following table.
+
+=======  ======================  ======================
+Clock    slow, min to max (ps)   fast, min to max (ps)
+=======  ======================  ======================
+clk      169.0 to 212.8          116.6 to 145.9
+pclk     45.0 to 49.6            31.1 to 34.9
+=======  ======================  ======================
+
+The models give clk a minimum period of 1,034 ps at the slow corner, 142 ps under the period. Run
+signoff-l1-24 measured 206 ps of latency and 17 ps of skew at sign-off (runs/signoff-l1-24.rst),
+and 231 ps of insertion delay at the slow corner over all registers and macro clock pins
+(doc/plan.rst, section 9). The parent's tree must deliver clk to the port early enough for the
+port budgets of section 5, which count from the mean arrival at the block's registers.
+
+4 Resets
+========
+
+Each domain has its own reset, as listed in the following table. Both are active low and
+asynchronous at the port, and each is synchronized inside by two flops into a synchronous reset,
+because no ASAP7 scan flop has an asynchronous reset. The clock of a domain must run while its
+reset is asserted.
+
+=======  =======  ================================================================================
+Reset    Clock    Resets
+=======  =======  ================================================================================
+rst_n    clk      all translation state and the registers, with the core that holds the load/store
+                  unit, the walker and the maintenance source
+presetn  pclk     the APB slave only, and must be held low across at least two rising pclk edges
+=======  =======  ================================================================================
+
+The resets are independent and may be asserted and released in any order. The effect of each
+alone is stated in the interface document, section 9. At power-up the following order is the one
+that the reset check runs (scripts/README.rst, section 2).
+
+1. Start clk and pclk.
+2. Assert rst_n and presetn together and hold them for six pclk periods.
+3. Release both.
+4. Wait for ls0_req_ready and ls1_req_ready, which rise once the L2 initialization has written
+   every set, about 260 clk cycles after the release (259 in the check).
+
+walk_rsp_ready and inv_ready also stay low until step 4. APB transfers end with apb_pslverr while
+rst_n is asserted and until the clk domain has seen the APB handshake at rest after it. After
+every rst_n the block sends no walk request until it has sampled walk_idle at 1, so the walker must
+drive walk_idle from its own reset on. walk_idle is in the RTL and not yet in the routed base
+revision.
+
+5 Port timing
+=============
+
+5.1 Budgets
+-----------
+
+The port budgets are those of the specification's limits (signoff/parsley_dtlb.limits.toml) and are
+set by the constraints of each mode. Every input is driven by BUFx2_ASAP7_75t_L and every output
+loaded with 4 fF. External delays count from the mean clock arrival at the block's registers. The
+budgets of the functional mode are given in the following table, with every minimum at 0.
+
+=================================  =====  =======  ============  ============
+Interface                          Ports  Clock    Input (ps)    Output (ps)
+=================================  =====  =======  ============  ============
+east, load/store (``ls*``)         364    clk      470           530
+west, walker (``walk_*``)          626    clk      640           640
+south, maintenance (``inv_*``)     58     clk      590           590
+south, APB (``apb_*``)             81     pclk     5,000         5,000
+scan_en, scan_in/out[14:0]         31     clk      590           590
+scan_in[15], scan_out[15]          2      pclk     590           590
+=================================  =====  =======  ============  ============
+
+rst_n and presetn are bounded by one core period (1,176 ps) from the port and have no hold check.
+In the shift mode every port has 5,000 ps, half the shift period, on its chain's clock. The two new
+ports fall under the existing patterns, so ls_fill_asid[15:0] takes the east output budget and
+walk_idle the west input budget without a change to the constraints.
+
+5.2 Slack at the ports
+----------------------
+
+The worst slack at the ports in the functional mode is given in the following table, setup at the
+slow corner and hold at the fast corner. The figures come from the port timing reports of the views
+(``flow/views/port_timing.tcl``), with the sign-off constraints and the extracted parasitics.
+
+============================  =========  ===============  ==============
+Interface                     Direction  Setup, slow      Hold, fast
+============================  =========  ===============  ==============
+east                          input      226.2 ps         14.9 ps
+east                          output     218.4 ps         30.3 ps
+west                          input      267.1 ps         17.4 ps
+west                          output     253.4 ps         51.4 ps
+maintenance                   input      169.9 ps         14.7 ps
+maintenance                   output     342.0 ps         44.9 ps
+APB                           input      4,581.2 ps       14.9 ps
+APB                           output     4,756.9 ps       45.7 ps
+scan                          input      317.3 ps         19.1 ps
+scan                          output     277.6 ps         48.3 ps
+rst_n, presetn                input      898.6 ps         no check
+============================  =========  ===============  ==============
+
+Every output is driven by a flip-flop, and no input reaches an output through logic alone. The
+sign-off of run signoff-l1-24 met setup by 151 ps and hold by 11.7 ps over the whole block.
+
+6 Pin order
+===========
+
+6.1 File
+--------
+
+``parsley_dtlb_pins.txt`` is written by ``scripts/pin_order.py`` from the routed DEF. It has one
+line for each signal pin and one for each supply strap, with the edge, the order along the edge,
+the pin, the layer and the centre of the pin shape in um. Orders run from 1 at the west end of the
+south and north edges and at the south end of the east and west edges. Supply straps carry the edge
+``area`` and run from west to east. ``--summary`` gives the same pins by edge and by bus.
+
+6.2 Edges
+---------
+
+The edges of the routed base revision are summarized in the following table. Pin shapes are
+0.024 x 0.084 um on M5, 0.084 x 0.024 um on M4 and 0.069 x 0.032 um on M6, at the die edge.
+
+=======  =====  =======  ====================  ==================================================
+Edge     Pins   Layers   Span (um)             Ports
+=======  =====  =======  ====================  ==================================================
+south    176    M5       x 1.212 to 39.996     clk, pclk, rst_n, presetn, scan_en, scan_in,
+                                               scan_out, inv_*, apb_*
+east     364    M4, M6   y 35.152 to 113.616   ls0_*, ls1_*, ls_fill_*
+north    0
+west     626    M4, M6   y 0.732 to 147.996    walk_*
+=======  =====  =======  ====================  ==================================================
+
+clk sits at the south-west corner (x 1.212 um). The scan ports lie between x 3.3 and 20.7 um, with
+apb_paddr[1:0] and apb_penable beside them at x 3.0 to 3.2 um. The APB and maintenance ports,
+rst_n, pclk and presetn follow from x 21.6 to 40.0 um. walk_rsp_line spans the whole west edge,
+and the other walker ports lie between y 58.6 and 98.1 um. The pins of each bus are interleaved
+with other buses, as the pin placer chose, so the parent takes the order from the file and not
+from the bus index. The next layout adds ls_fill_asid[15:0] on the east edge and walk_idle on the
+west edge, and the pin order changes with it.
+
+7 Supply boundary
+=================
+
+The block's supply pins are its M9 straps. The straps are listed in the following table, and run
+from y 1.071 to 147.699 um.
+
+=====  ======  =====  =========  ==================================================
+Net    Layer   Count  Width      Centres (x, um)
+=====  ======  =====  =========  ==================================================
+VSS    M9      9      1.6 um     3.08, then every 21.6 um to 175.88
+VDD    M9      9      1.6 um     5.68, then every 21.6 um to 178.48
+=====  ======  =====  =========  ==================================================
+
+The parent lands on every M9 strap and owns the drop above them. The block's own share of the
+static drop is 3% of 0.7 V (21 mV) on each rail, measured from the M9 straps. The drop analysis of
+run signoff-l1-24 gave 10.5% on VDD and 13.5% on VSS, which is an open item of sign-off
+(signoff/pending). Later figures are in runs/. The parent's share above the straps has not been
+measured.
+
+The abstract obstructs the block's own metal on M1 to M7, M8 in seven bands of 4.2 um across the
+die width and M9 over the nine pairs of straps. Signals of the parent can cross the block on M8
+between the bands and on M9 between the pairs.
+
+8 Scan
+======
+
+The block is full scan, with 9,775 mux-D scan flops in 16 chains and clock gates whose test enable
+is scan_en. The chains are given in the following table.
+
+=========  =======  ============  ================  ==================
+Chains     Clock    Flops each    Scan in           Scan out
+=========  =======  ============  ================  ==================
+0 to 14    clk      645 or 646    scan_in[14:0]     scan_out[14:0]
+15         pclk     88            scan_in[15]       scan_out[15]
+=========  =======  ============  ================  ==================
+
+Chain 15 holds the flops of the APB slave, so no chain crosses between the clocks. A parent that
+joins chain 15 to a clk chain needs a lockup latch between them. Every scan flop passes its
+state on through QN, so a chain inverts a bit once per flop and a chain of odd length returns the
+complement. scan_en is 1 in the shift mode and held at 0 by case analysis in the functional mode.
+In the shift mode clk and pclk both run at 10 ns. The flop order of each chain, from scan_in on, is
+in ``4_scan_chains.txt`` beside the flow's results. The shift check (scripts/scan_shift_check.sh)
+passed on the routed netlist of the base revision.
+
+9 ECO bit
+=========
+
+The late change is the hardware dirty-state update of the plan (doc/plan.rst, section 13). CTRL
+bit 3 enables it. Its meaning in each revision is given in the following table.
+
+========  ===================================================================================
+Revision  CTRL bit 3
+========  ===================================================================================
+base      reserved, reads 0, and writes have no effect
+ECO       when set, a store that hits a clean writable page (dok at 0) is answered as a miss,
+          so that the walker marks the page dirty
+========  ===================================================================================
+
+The ports are the same in both revisions, and the views of both are made by the same targets. No
+routed database of the ECO revision exists yet. Its views will come from ``make views-eco`` once it
+does, and their check, port timing and pin order must then be read again.
+
+10 Typical-only SRAM views
+==========================
+
+The kit gives the SRAM and register file macros one Liberty view each, at typical conditions
+(``tt_1.0_25.0``, 0.7 V, 25 C), with fixed figures of 218 ps clock to output and 50 ps setup and
+hold. There is no slow or fast view of fakeram or fakeregfile in the ASAP7 platform. The flow
+loads the typical view at both corners, and the constraints derate each macro's cell delays by 10%
+(0.90 early, 1.10 late). The sign-off command requires that derate on every instance that has only
+a typical view. The runs that write the block's timing models load the same views with the
+same derate.
+
+The figures in the following table rest on these views and are estimates.
+
+=============================================  ============================================
+Figure                                         Value
+=============================================  ============================================
+hold into the macros, fast                     12.3 ps, PTT register file write data
+setup into the macros, slow                    170.1 ps
+setup from the macros, slow                    296.7 ps
+clk insertion delay over registers and macros  231 ps at slow (doc/plan.rst, section 9)
+minimum period of clk in the timing models     1,034 ps at slow
+static drop (section 7)                        macro power from the kit's placeholder views
+=============================================  ============================================
+
+Hold into the PTT register files is 12.3 ps at the fast corner, near the block's worst hold at
+sign-off (11.7 ps), so the block's hold margin rests on a typical view. The port arcs of the
+models do not. In both corners none of the 885 endpoints of input paths and none of the 241
+startpoints of output paths is a macro pin.

@@ -72,7 +72,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorpl
 `make outline`, `make resize`, `make cts`, `make grt`, `make route`, `make final` (the GDS),
 `make scan-check`, `make clock-report`, `make slvt-share`, `make model` (the Murphi models, outside
 CI), and `make signoff`, which builds everything from a clean checkout to GDS and runs the sign-off
-command and the project's own checks. The tools that each step needs,
+command and the project's own checks. `make views` writes and checks the hand-off views of the
+routed layout (`make views-eco` those of the ECO revision), as the integration notes
+([doc/integration.rst](doc/integration.rst)) describe. The tools that each step needs,
 with their versions, are listed in [tools/README.rst](tools/README.rst). The project also needs the
 installed sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
 Verilator 5 and OpenROAD for pictures.
@@ -81,11 +83,11 @@ Verilator 5 and OpenROAD for pictures.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review record |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), integration notes (`integration.rst`), design review record |
 | `rtl/` | RTL, one module per file, with the SRAM, clock-gate and synchronizer wrappers |
 | `tb/`, `model/` | self-checking testbench, reference model, Murphi models, macro models |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | layout settings and hooks: floorplan, power grid, scan |
+| `flow/` | layout settings and hooks: floorplan, power grid, scan, hand-off views |
 | `scripts/` | own checks: floorplan, reset X, clock insertion and skew, SLVT share |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records with pictures |
