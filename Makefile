@@ -13,7 +13,7 @@ FLOW_SCRIPTS   = $(addprefix $(CURDIR)/flow/,floorplan.tcl pdn.tcl scan.tcl)
 PLACE_SCRIPTS  = $(addprefix $(CURDIR)/flow/,post_place.tcl scan_stitch.tcl export.tcl)
 RESIZE_SCRIPTS = $(CURDIR)/flow/pre_detail_place.tcl
 CTS_SCRIPTS    = $(addprefix $(CURDIR)/flow/,pre_cts.tcl post_cts.tcl scan_reorder.tcl)
-GRT_SCRIPTS    = $(CURDIR)/flow/pre_global_route.tcl
+GRT_SCRIPTS    = $(addprefix $(CURDIR)/flow/,pre_global_route.tcl post_global_route.tcl)
 FINAL_SCRIPTS  = $(addprefix $(CURDIR)/flow/,final_report.tcl)
 CHECK_CONFIG  ?= $(FLOW_CONFIG)
 

@@ -113,6 +113,7 @@ export HOLD_SLACK_MARGIN      = 15.0
 # no antenna rules, so the repair is a check that finds nothing to mend.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/post_global_route.tcl
 
 # ----------------------------------------------------------------------------
 # Detailed route

@@ -139,12 +139,14 @@ for {set way 0} {$way < 8} {incr way} {
 # Band macros
 # ----------------------------------------------------------------------------
 
-# counter macro, pins east toward the L2 control
+# Counter macro, pins east toward the L2 control. It stands over data macro
+# 2, west of the mouth of the channel of ways 2 and 3, whose wires enter the
+# band there; over the mouth it left them a 2 um passage, which overflowed.
 set band_bottom  [expr {[[[lindex $data_macros 0] getBBox] yMax] / double($dbu)}]
 set band_top     [expr {[[[lindex $tag_macros 0] getBBox] yMin] / double($dbu)}]
 set count_width  [width_of $count_macro]
-set control_room 14.0
-set count_x      [expr {$state_x - $state_gap - $control_room - $count_width}]
+set data2_right  [expr {[[[lindex $data_macros 2] getBBox] xMax] / double($dbu)}]
+set count_x      [expr {$data2_right - 2.0 - $count_width}]
 put_macro $count_macro $count_x [expr {$band_bottom + 2.0}] MY
 
 # PTT pairs at the east edge, pipe 0 above pipe 1
@@ -209,6 +211,23 @@ set data3 [[lindex $data_macros 3] getBBox]
 set data4 [[lindex $data_macros 4] getBBox]
 add_blockage [expr {[$data3 xMax] / double($dbu)}] $south_y [expr {[$data4 xMin] / double($dbu)}] $band_bottom $gap_density
 
+# The 256x128 reaches down into the band, which is only 20 um high below it,
+# and every east-west wire of the band passes there. Screened, the cells
+# under it leave tracks for those wires; open, its lower edge overflowed.
+set under_state_density 40.0
+set state_box [$state_macro getBBox]
+add_blockage [expr {[$state_box xMin] / double($dbu) - 2.0}] $band_bottom \
+             [expr {[$state_box xMax] / double($dbu) + 2.0}] [expr {[$state_box yMin] / double($dbu)}] \
+             $under_state_density
+
+# The 256x32 stands in the band with its pins on its east edge, where their
+# escapes meet the band's east-west wires. A strip beside that edge is
+# screened like the channels.
+set count_box [$count_macro getBBox]
+add_blockage [expr {[$count_box xMax] / double($dbu)}] [expr {[$count_box yMin] / double($dbu)}] \
+             [expr {[$count_box xMax] / double($dbu) + 5.0}] [expr {[$count_box yMax] / double($dbu)}] \
+             $channel_density
+
 # The density beside the PTT macros is capped, so the late change to the
 # hit select finds free sites there.
 set ptt_density 50.0
@@ -261,11 +280,20 @@ proc ports_like {patterns} {
 # layer, so its ports lie on M5.
 set east_ports  [ports_like {ls*}]
 set west_ports  [ports_like {walk_*}]
-set south_ports [ports_like {inv_* apb_* scan_* pclk presetn rst_n}]
+set south_ports [ports_like {apb_* scan_* pclk presetn rst_n}]
+set inv_ports   [ports_like {inv_*}]
 
 set_io_pin_constraint -pin_names $east_ports  -region "right:[expr {$band_bottom - 8.0}]-[expr {$band_top + 8.0}]"
 set_io_pin_constraint -pin_names $west_ports  -region "left:*"
-set_io_pin_constraint -pin_names $south_ports -region "bottom:[expr {$die_left + 3.0}]-[expr {$die_left + 40.0}]"
+# The south ports stay clear of the mouths of the channels, where the data
+# macros' pin edges and the channel logic already fill the 1.08 um margin
+# below the row. APB, scan and reset ports lie west of channel 0, the
+# maintenance port between channels 0 and 2.
+set data0_pin_edge [expr {[[[lindex $data_macros 0] getBBox] xMax] / double($dbu)}]
+set data1_pin_edge [expr {[[[lindex $data_macros 1] getBBox] xMin] / double($dbu)}]
+set data2_pin_edge [expr {[[[lindex $data_macros 2] getBBox] xMax] / double($dbu)}]
+set_io_pin_constraint -pin_names $south_ports -region "bottom:[expr {$die_left + 3.0}]-[expr {$data0_pin_edge - 2.0}]"
+set_io_pin_constraint -pin_names $inv_ports   -region "bottom:[expr {$data1_pin_edge + 2.0}]-[expr {$data2_pin_edge - 2.0}]"
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 

@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
-# pictures.tcl   Placement and congestion pictures of a placed DEF
+# pictures.tcl   Layout pictures of a placed or routed DEF
 # ----------------------------------------------------------------------------
 
 # Usage: PICTURE_DEF=3_3_place_gp.def|6_final.def PICTURE_DIR=runs/NAME
+# [PICTURE_KIND=placed|routed]
 # QT_QPA_PLATFORM=offscreen openroad -threads 4 -exit scripts/pictures.tcl
 
 set kit $::env(FLOW_HOME)/platforms/asap7
@@ -14,6 +15,29 @@ foreach name {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} 
 }
 read_def $::env(PICTURE_DEF)
 set picture_dir [file normalize $::env(PICTURE_DIR)]
+
+set kind placed
+if {[info exists ::env(PICTURE_KIND)]} {
+    set kind $::env(PICTURE_KIND)
+}
+
+# ----------------------------------------------------------------------------
+# Routed layout
+# ----------------------------------------------------------------------------
+
+# The supply nets are hidden on every layer, since the M8 and M9 mesh would
+# cover the macros, the band and the signal wires. Only the vertical M5 and
+# M7 are drawn, which carry the wires across the macro rows and the
+# channels; the horizontal layers would fill the picture.
+if {$kind eq "routed"} {
+    set routed {}
+    foreach control {Nets/Power Nets/Ground Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M6
+                     Layers/V1 Layers/V2 Layers/V3 Layers/V4 Layers/V5 Layers/V6} {
+        lappend routed -display_option [list $control false]
+    }
+    save_image -resolution 0.25 {*}$routed $picture_dir/routed_small.png
+    exit
+}
 
 # ----------------------------------------------------------------------------
 # Placement

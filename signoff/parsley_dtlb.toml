@@ -59,27 +59,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 mode = "func"
 
-# The parent grid lands on every second M9 strap of each net and every
-# 43.2 um along it, two pitches of the block's own mesh.
-[power.sources]
-VDD = [
-    ["M9", 5.68, 10.8], ["M9", 48.88, 10.8], ["M9", 92.08, 10.8], ["M9", 135.28, 10.8], ["M9", 178.48, 10.8],
-    ["M9", 5.68, 54.0], ["M9", 48.88, 54.0], ["M9", 92.08, 54.0], ["M9", 135.28, 54.0], ["M9", 178.48, 54.0],
-    ["M9", 5.68, 97.2], ["M9", 48.88, 97.2], ["M9", 92.08, 97.2], ["M9", 135.28, 97.2], ["M9", 178.48, 97.2],
-    ["M9", 5.68, 140.4], ["M9", 48.88, 140.4], ["M9", 92.08, 140.4], ["M9", 135.28, 140.4], ["M9", 178.48, 140.4],
-]
-VSS = [
-    ["M9", 24.68, 10.8], ["M9", 67.88, 10.8], ["M9", 111.08, 10.8], ["M9", 154.28, 10.8],
-    ["M9", 24.68, 54.0], ["M9", 67.88, 54.0], ["M9", 111.08, 54.0], ["M9", 154.28, 54.0],
-    ["M9", 24.68, 97.2], ["M9", 67.88, 97.2], ["M9", 111.08, 97.2], ["M9", 154.28, 97.2],
-    ["M9", 24.68, 140.4], ["M9", 67.88, 140.4], ["M9", 111.08, 140.4], ["M9", 154.28, 140.4],
-]
-
+# The sign-off adds these figures to each view's own power. Each is the
+# specification's figure less the view's own mean at the workload (run
+# ir-grid, power/instances.tsv). The 256x64, the 256x32 and the register file
+# draw more on their own than the specification assumes, so they get
+# nothing. The plan, section 10.2, lists what the drop analysis then takes.
 [power.macro_mw]
-fakeram_256x64    = 1.5
-fakeram_256x128   = 2.5
-fakeram7_256x32   = 1.0
-fakeregfile_64x64 = 1.0
+fakeram_256x128 = 0.076
 
 # ----------------------------------------------------------------------------
 # Structure
