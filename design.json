@@ -69,7 +69,7 @@
    "+test=random +seed=9",
    "+test=pfb +seed=10",
    "+test=lru +seed=11",
-   "+test=reset +seed=12"
+   "+test=review +seed=12"
   ],
   "timescale": "1ns/1ps"
  },

@@ -82,3 +82,38 @@ C3    A reset of five clk cycles between two pclk edges     medium    The export
       so the access waits for ever.                                   at 0. The slave then ends the access with an error
                                                                       and withdraws the request.
 ====  ====================================================  ========  ===================================================  ===============================
+
+C1 and part (b) of R4 concern the dirty-state update, which only the ECO revision builds (interface,
+section 12). The runs named for them check the base revision, where the update is absent, and no
+bench run of the ECO revision covers them yet.
+
+3 Findings after the RTL freeze
+===============================
+
+The cases in the following table were raised after the RTL freeze (Parsley-DTLB specification,
+section 1). C4 and C6 are the reason for the two RTL changes since the freeze. C5 records where the
+RTL departs from the plan, and changed no RTL.
+
+====  ====================================================  ========  ===================================================  ===============================
+No.   Failing case                                          Severity  Fix                                                  Covered by
+====  ====================================================  ========  ===================================================  ===============================
+C4    Under ASID 1 a squashed speculative load leaves a     high      Every notice carries the ASID of its miss-queue      bench test=review
+      walk of page P open, where P is unmapped. After a               entry on the new output ls_fill_asid, in the cycle
+      switch to ASID 2, where P is mapped, a load of P                of ls_fill_valid. The load/store unit must match
+      opens a second entry. The first walk faults, and                VPN and ASID before it replays or faults an access
+      its notice, which has no ASID, makes the waiting                (interface, sections 2.1, 5 and 7.3).
+      ASID 2 load take a page fault.
+C5    The plan drops a PTT refill that was in flight        low       Each lookup carries a no-refill flag from S1 to S4.  bench test=ptt, test=murphi,
+      across a context switch or an invalidation by an                A PTT flush or an invalidation commit in any of      test=review, pipeline model
+      epoch bit, which the RTL does not have.                         these cycles sets it, and so does an S4 write of
+                                                                      the same index at the S1 read edge. S3 refills only
+                                                                      with the flag and the event of its cycle clear, and
+                                                                      an event in the S4 cycle leaves the written entry
+                                                                      invalid. Two events in one flight cannot cancel, as
+                                                                      two toggles of one epoch bit would.
+C6    A walk of page P, ASID 0 is open at rst_n and         high      New input walk_idle. After a reset no walk request   bench test=review
+      outlasts the L2 initialization. A new lookup of P               is sent until walk_idle has been sampled at 1, and
+      misses and sends a new request. The old response                responses accepted before then find no open request
+      arrives first, matches it by VPN and ASID and is                and are dropped (interface, sections 2.2, 6 and
+      installed, and the correct response is dropped.                 9.1).
+====  ====================================================  ========  ===================================================  ===============================

@@ -41,13 +41,15 @@ lsN_rsp_ppn              out  36     physical page number (zero when lsN_rsp_hit
 lsN_rsp_attr             out  8      PTE bits [7:0] (zero when lsN_rsp_hit is 0)
 ls_fill_valid            out  1      fill notice valid
 ls_fill_vpn              out  36     page of the notice
+ls_fill_asid             out  16     ASID of the notice, the one its misses were looked up under
 ls_fill_fault            out  1      the walk for that page faulted
 =======================  ===  =====  ==================================================
 
 2.2 West edge, page-table walker
 --------------------------------
 
-The walker interface has one request channel and one response channel, each with valid and ready.
+The walker interface has one request channel and one response channel, each with valid and ready,
+and an idle level from the walker (section 6).
 
 =======================  ===  =====  ==================================================
 Port                     Dir  Width  Function
@@ -65,6 +67,7 @@ walk_rsp_line            in   512    the 64-byte line of eight PTEs holding the 
 walk_rsp_index           in   3      which PTE of the line is the requested leaf
 walk_rsp_size            in   1      the leaf is a 2 MB page
 walk_rsp_fault           in   1      no valid leaf; nothing may be installed
+walk_idle                in   1      the walker has no walk open and no response waiting
 =======================  ===  =====  ==================================================
 
 2.3 South edge, maintenance, APB and test
@@ -131,7 +134,8 @@ A PTE is a usable leaf when V is 1 and R or X is 1. A response whose requested P
 leaf is treated as a fault, even with walk_rsp_fault at 0. lsN_rsp_attr returns PTE[7:0] of the
 translation as the walker delivered it. The block stores with every translation the bit
 dok = D | ~W, which says that a store needs no dirty-state update. The base revision stores dok
-and never uses it. The walker never reports a missing write permission as walk_rsp_fault.
+and never uses it, and the ECO revision uses it for the dirty-state update (section 12). The walker
+never reports a missing write permission as walk_rsp_fault.
 
 The requested leaf is PTE walk_rsp_index. The other seven PTEs of the line are neighbours. For a
 4 KB leaf, neighbour j translates the VPN whose bits [2:0] equal j. For a 2 MB leaf, it translates
@@ -171,7 +175,8 @@ miss, queued   0       0        zero
 miss, replay   0       1        zero
 =============  ======  =======  =====================================================
 
-A queued miss is followed by exactly one fill notice with its VPN, in a later cycle (section 5).
+A queued miss is followed by exactly one fill notice with its VPN and ASID, in a later cycle
+(section 5).
 A replayed miss gets no notice. The load/store unit may present it again at any time.
 
 4.4 When a lookup hits
@@ -207,7 +212,14 @@ Misses of one VPN and ASID share one miss-queue entry and one walk. When the tra
 installed in the L1 (from the L2, from the prefetch buffer, or from the walker), or when the walk
 faulted, the entry sends one notice in the first cycle that comes after its installation and after
 the last miss that merged into it. The entry is then free. A later miss of the same page opens a new
-entry. At most one notice is sent per cycle, and notices of different pages come in any order.
+entry. At most one notice is sent per cycle, and notices of different entries come in any order.
+
+ls_fill_vpn and ls_fill_asid carry the VPN and ASID of the entry in the cycle of ls_fill_valid. The
+ASID is the one under which the entry's misses were looked up (section 7.3), and it equals
+walk_req_asid of the entry's walk. Misses of one page under two ASIDs use two entries and get two
+notices. The load/store unit must match both the VPN and the ASID of a notice before it replays or
+faults a waiting access. A notice of the old ASID can arrive after a context switch, while an access
+of the same page waits under the new ASID, in which the page may be mapped.
 
 ls_fill_fault is 1 when the walk faulted. Nothing is installed then, and every miss that merged into
 that entry replays into a new walk.
@@ -218,6 +230,10 @@ that entry replays into a new walk.
 The block sends at most one walk per miss-queue entry and has at most four walks open. A request
 stays valid with constant fields until walk_req_ready is 1. walk_req_store is 1 when a store has
 merged into the entry before the request was sent.
+
+The walker drives walk_idle to 1 in every cycle in which it has no walk open and no response
+waiting, so walk_rsp_valid is 0 whenever walk_idle is 1. The block reads walk_idle only to end the
+wait after a reset (section 9.1).
 
 The walker answers in request order and echoes the VPN and ASID of the request it answers. Each
 response is compared with the oldest open request. If VPN and ASID are equal, that request is closed
@@ -273,11 +289,15 @@ readable in STATUS.
 7.3 Context switch
 ------------------
 
-Every lookup whose request is presented in the cycle of inv_done or later uses the new ASID, and a
-lookup presented between acceptance and inv_done uses the old or the new one. The switch removes
-every PTT entry of both pipes.
-The L1 and L2 are tagged by ASID and keep their entries. A lookup presented before the switch may
-still be answered with the old ASID's translation, but never installs it in the PTT.
+The current ASID changes at the end of the cycle in which the switch is accepted, and a lookup is
+matched under the current ASID of its request cycle. A lookup whose request is presented in the
+acceptance cycle or earlier therefore uses the old ASID, and one presented in any later cycle uses
+the new one. inv_done comes two cycles after acceptance, so the lookup presented in the cycle
+between uses the new ASID as well. A switch written to MAINT is accepted in a cycle that the ports do
+not show, and every lookup presented after its APB transfer ends uses the new ASID. The switch
+removes every PTT entry of both pipes.
+The L1 and L2 are tagged by ASID and keep their entries. A lookup that uses the old ASID may still
+be answered with the old ASID's translation, but never installs it in the PTT after the switch.
 
 7.4 APB maintenance
 -------------------
@@ -301,8 +321,9 @@ Offset   Name            Access  Contents
 =======  ==============  ======  =============================================================
 0x000    ID              RO      0x5044_0001
 0x004    CTRL            RW      bit 0 ptt_enable (reset 1), bit 1 pfb_enable (1), bit 2
-                                 dead_predict_enable (1), bit 3 reserved for the dirty-state
-                                 update, reads 0 in the base revision
+                                 dead_predict_enable (1), bit 3 dirty_update_enable (0) in the
+                                 ECO revision (section 12), reserved in the base revision,
+                                 where it reads 0 and ignores writes
 0x008    STATUS          RO      bit 0 maint_busy, bit 1 init_done, bit 2 two_mb_flag,
                                  bits 31:16 current ASID
 0x00C    MAINT           RW      bits 2:0 op; a write issues the operation; reads the last op
@@ -347,11 +368,17 @@ of the core that holds the load/store unit, the walker and the maintenance sourc
 open on the east, west and south ports are dropped with it. lsN_req_ready, walk_rsp_ready and
 inv_ready are 0 while the synchronized reset is active and until the L2 initialization has written
 every set (about 260 cycles after the reset ends). The first lookup in the first cycle in which
-lsN_req_ready is 1 is answered. The walker shares rst_n and must discard its walks in progress, or
-answer all of them before it accepts the first request made after the reset. Walker responses that
-still arrive for requests made before the reset match no open request and are dropped, unless a new
-request of the same page and ASID is open, which such a response would serve. Register values return to their reset values. While rst_n
-is active the APB slave answers every transfer with apb_pslverr.
+lsN_req_ready is 1 is answered. Register values return to their reset values. While rst_n is active
+the APB slave answers every transfer with apb_pslverr.
+
+The walker shares rst_n, but it may still answer walks that were open when rst_n was asserted, for
+longer than the L2 initialization takes. After the reset the block sends no walk request until it
+has sampled walk_idle at 1, and it drops every walker response that it accepts before then, with no
+installation and no notice. walk_idle counts in every cycle that ends at the third or a later rising
+edge of clk after rst_n rises (the fourth when rst_n rises close to an edge). Misses are queued as
+usual in this time and wait for their walks. A walk that waits has its request valid two cycles
+after the first such cycle in which walk_idle is 1. Every response after that answers a request made
+after the reset.
 
 9.2 presetn alone
 -----------------
@@ -383,6 +410,10 @@ L2 fill and L2 lookup of one set in adjacent cycles         the lookup sees the 
                                                             fill
 prefetch buffer and L2 both hold the page                   the L2 answers and the prefetch buffer entry is dropped
 invalidation while a walk of a covered page is open         the walk is answered with a notice and installs nothing
+misses of one page under the old and the new ASID around a  two entries and two walks, each notice with its own ASID
+context switch
+walker response to a request made before rst_n, and a new   the response is dropped, because no request is sent until
+request of the same page and ASID                           walk_idle has been sampled at 1
 two fill notices due in one cycle                           one is sent, the other in a later cycle; order is free
 ``inv_`` port and APB maintenance waiting in one cycle          the ``inv_`` port operation is accepted first
 ==========================================================  =========================================================
@@ -422,7 +453,156 @@ neighbours.
 Each L2 set keeps an LRU rank from 0 (most recent) to 7 for each way, starting at the way number
 after reset. A hit or a fill makes its way rank 0 and moves the ways of a lower rank up by one. The
 victim of a fill is the lowest invalid way, else, with dead_predict_enable at 1, the lowest way
-predicted dead, else the way of rank 7. With dead_predict_enable at 0 the replacement is therefore
-exact LRU over the hits and fills of the set, in the order of their L2 slots. The dead prediction
-depends on reuse counters that are trained in idle slots and may drop updates, so with it enabled only
-the walk count of a test is bounded, not its order.
+whose dead bit is set, else the way of rank 7. With dead_predict_enable at 0 the replacement is therefore
+exact LRU over the hits and fills of the set, in the order of their L2 slots.
+
+A miss-queue entry looks up the L2 with the PC hash of the miss that opened it (lsN_req_pc_hash of
+that request, pipe 0's when both pipes open the entry in one cycle). The block keeps a 16-bit path
+history H, which is 0 after reset. A lookup with PC hash h takes M = h xor H and has the 11-bit
+signature S with S[10:5] = M[10:5] and S[4:0] = M[4:0] xor M[15:11]. After the lookup H becomes
+(H << 3) xor h, cut to 16 bits, so H depends only on the last six lookups and stays 0 while every
+PC hash is 0. There are 2,048 four-bit reuse counters, one for each signature, which are 0 after
+reset and saturate at 0 and 15. A lookup reads the counter of its signature and predicts dead when
+it is 12 or more. Each way holds a signature, a dead bit and a reused bit besides its rank, all 0
+after reset.
+
+The following table gives what a hit and a fill write into the way and which counter they update.
+
+=============  ==================================================  ==================================
+Event          Way written                                         Counter update
+=============  ==================================================  ==================================
+hit of way w   rank 0, signature S of the lookup, dead bit set to  decrement the counter of the
+               its prediction, reused 1                            signature that w held before
+fill of way v  rank 0, signature S of the miss's lookup, dead bit  increment the counter of the
+               set to that lookup's prediction, reused 0           signature that v held, if v was
+                                                                   valid with reused 0
+=============  ==================================================  ==================================
+
+Fills from the walker and from the prefetch buffer follow the same rules. A faulted walk, and a walk
+that an invalidation marked, install nothing and update no counter. Invalidations clear tags only,
+so the ranks, dead bits, signatures, counters and the history are kept. dead_predict_enable only
+selects the victim, and training goes on while it is 0.
+
+Counter updates pass through a training queue of two places, which applies them in order in L2
+slots that no lookup, fill, maintenance step or state write-back takes. Each update reads its counter
+in one such slot and writes it in a later one. A decrement is queued before an increment of the same
+cycle, and an update that finds both places taken is dropped. CNT_TRAIN_DROP counts the cycles in
+which an update was dropped, so two drops in one cycle count once.
+
+A lookup is repeated, with a history step of its own, when its tag compare met an invalidation in
+progress, when four misses were already waiting to be installed, or when the prefetch buffer hit
+while the previous buffer fill was not yet installed. How often this happens, and the order in which
+waiting misses reach the L2, depend on timing. A test that presents each access only after the
+previous one was answered by a hit or followed by its notice, with no maintenance in progress, has
+exactly one L2 lookup for each queued miss, in access order, and every counter update is written
+before the next lookup. In such a test the rules above give every victim exactly.
+
+For example, let every PC hash be 0 from reset, so that every signature is 0, and present 22 new
+pages of one set in turn. The first eight fill ways 0 to 7. Each of the next twelve evicts the way of
+rank 7, which was never hit, so the twentieth fill brings counter 0 to 12. The twenty-first page
+reads 12 at its lookup and is installed predicted dead, while its own fill still evicts the way of
+rank 7. The twenty-second page then evicts the twenty-first, the most recent page of the set, and
+not the fourteenth, which holds rank 7. A later access of the twenty-first page that misses the L1
+walks again, and one of the fourteenth hits in the L2. With dead_predict_enable at 0 the fourteenth
+page is evicted instead.
+
+12 ECO revision
+===============
+
+12.1 Dirty-state update
+-----------------------
+
+The ECO revision (``parsley_dtlb_eco``) adds the hardware dirty-state update to the base revision,
+with the same ports. Sections 1 to 11 hold for it except where this section says otherwise. CTRL
+bit 3, dirty_update_enable, turns the update on. It is 0 after reset, and while it is 0 the ECO
+revision behaves exactly as the base revision. Software can tell the revisions apart by writing the
+bit and reading it back.
+
+With the bit at 1, a store (lsN_req_store at 1) whose translation has dok at 0, that is a page that
+is writable and clean, never hits. The lookup is answered as a miss, queued or replayed by the rules
+of section 4.5, even where the PTT or the L1 holds the translation. A queued miss of this kind
+opens or joins a miss-queue entry like any other miss, and its walk carries walk_req_store at 1. The
+outcome of a lookup with the bit at 1 is given in the following table, where W and D are the bits
+of the translation that the lookup would hit.
+
+=======  ===  ===  ===================================================================
+Access   W    D    Outcome
+=======  ===  ===  ===================================================================
+load     any  any  as in the base revision
+store    0    any  as in the base revision, so a hit returns the attributes with W = 0
+store    1    1    as in the base revision
+store    1    0    miss, queued or replayed
+=======  ===  ===  ===================================================================
+
+A store to a page that is not writable therefore hits wherever the base revision hits, and the
+load/store unit receives the attributes that raise its permission fault. CNT_MISS and CNT_WALK count these misses and walks as
+any others.
+
+12.2 Walker
+-----------
+
+For a walk with walk_req_store at 1 whose leaf is writable, the walker must set D in the page table
+and return the leaf with D at 1. A leaf with W at 1 and D at 0 returned for such a walk is installed
+and its notice is sent as usual, but the store misses again each time it is presented.
+
+12.3 Miss path
+--------------
+
+While the bit is 1, a miss-queue entry that a store has opened or joined before its L2 lookup takes
+only a translation with dok at 1 from the L2 and the prefetch buffer. A copy with dok at 0 is passed
+over as follows.
+
+* An L2 way whose tag holds dok at 0 does not hit for the entry. The lookup goes on as an L2 miss.
+* A prefetch-buffer entry with dok at 0 is not used by the entry, and the miss walks. The buffer
+  entry stays as it was. It is neither marked used nor freed, no usefulness counter changes, the
+  sampler is not searched and CNT_PFB_HIT does not count it. Such an entry never makes the lookup
+  repeat (section 11.2).
+* When the L2 does hit, a buffer entry of the page is freed as in the base revision, whatever its
+  dok.
+
+The dirty translation then replaces the clean one in place. The L1 overwrites its entry of the page,
+which also clears the PTT entries linked to it. The L2 writes the fill into the way whose tag was
+passed over (the lowest such way if several were), instead of the victim of section 11.2, unless
+another fill has written that way since the lookup. The way is written as by any fill, and no reuse
+counter is incremented for the clean copy that it replaces.
+
+12.4 Changing the bit
+---------------------
+
+A lookup uses the value that CTRL bit 3 holds in the cycle of its request, as it uses the current
+ASID of that cycle (section 7.3). A lookup in flight when the bit changes is answered by the value
+of its own request cycle. The register is written in the clk domain before the APB write ends, so
+every lookup presented after the cycle in which apb_pready ends the write uses the new value, and
+every lookup presented before the setup phase of the write uses the old one.
+
+A queued miss uses the value of the bit at its L2 lookup, which the ports do not show. A store miss
+that is queued while the bit changes can therefore be served with a clean copy from the L2 or the
+prefetch buffer, or walk with walk_req_store at 1. A test that changes the bit only while no queued
+miss waits for its notice sees the rules of sections 12.1 and 12.3 exactly.
+
+12.5 Requests that meet
+-----------------------
+
+The outcome where a store of the dirty-state update meets other requests, with the bit at 1, is given
+in the following table.
+
+==========================================================  =========================================================
+Case                                                        Outcome
+==========================================================  =========================================================
+store on one pipe and load on the other of one page in one  the load hits with D = 0 and the store misses. A queued
+cycle, clean and writable in the PTT or the L1              store gets one walk with walk_req_store at 1 and one
+                                                            notice, and its replay hits with D = 1
+the same, with the page in neither the PTT nor the L1       both miss into one entry with one walk, which carries
+                                                            walk_req_store at 1, and one notice after both miss
+                                                            answers. Both replays hit with D = 1
+the same, with the page clean and not writable              as in the base revision. Where both miss, their walk
+                                                            carries walk_req_store at 1 and both replays hit with
+                                                            W = 0
+store miss of a page whose clean and writable copy is in    the copy is passed over and the miss walks. The L1 and
+the L2 or the prefetch buffer                               the L2 then hold the dirty translation in place of it
+store miss that merges into a load miss of a clean and      one notice. The entry walks with walk_req_store at 1, or
+writable page                                               is served with the clean copy if its L2 lookup came
+                                                            first, and the store then misses again and opens a new
+                                                            entry
+lookups in flight when CTRL bit 3 is written                each follows the value of its own request cycle
+==========================================================  =========================================================

@@ -230,8 +230,11 @@ order.
 --------------------
 
 The walker answers in request order and echoes the VPN and ASID of each request. The block compares
-every response with its oldest open request and drops a response that does not match, which also
-drops responses to requests made before a reset.
+every response with its oldest open request and drops a response that does not match. A response to
+a request made before a reset can match a new request for the same page, so after a reset the block
+sends no walk request until the walker's ``walk_idle`` input has shown that no earlier walk or
+response remains. Responses that arrive before then match no open request and are dropped
+(Parsley-DTLB interface, sections 6 and 9.1).
 
 5 Maintenance
 =============
@@ -359,11 +362,13 @@ south row              L2 data macros of ways 0 to 7, flush with the south edge,
                        below its way's tag macro
 channels               tag compare and partial data select of two ways, address and write-data
                        buffers
-band, centre           L2 slot control, miss queue, replacement logic, the 256x32
+band, centre           L2 slot control, miss queue, replacement logic, the 256x32 above data macro
+                       2, clear of the mouth of the channel of ways 2 and 3
 band, east             both pipes' PTT pairs beside the east edge (pipe 0 above pipe 1), L1
                        entries, S0 to S4 registers
 band, west             walker interface, line register, PFB
-south edge, west end   clk pin at the corner, pclk, resets, APB and scan ports
+south edge, west end   clk pin at the corner, pclk, resets, APB and scan ports west of the first
+                       channel, maintenance port between the first and the second channel
 east and west edges    lookup ports (about 365 pins) and walker ports (about 630 pins)
 =====================  ========================================================================
 
@@ -372,7 +377,9 @@ its width for channels and row ends, the south row about 55 um. A pair of 256x64
 channel with 278 signal pins. The channel signals run north and south on M3 (36 nm pitch), M5
 (48 nm) and M7 (64 nm), so a channel of 9.5 um offers about 264 + 198 + 148 = 610 tracks, and the pin
 escapes use M4. The channel widths are confirmed at global route. Placement density beside the PTT
-macros is capped so that the late change fits.
+macros is capped so that the late change fits. The band below the 256x128, where it narrows to
+20 um, is held to 40% density and a 5 um strip beside the 256x32's pin edge to 50%, so that the
+band's east-west wires and the macro's pin escapes keep their tracks (runs/ir-grid.rst).
 
 9 Clock tree
 ============
@@ -399,14 +406,88 @@ pclk has a small tree of its own for the 88 flops of the APB slave.
 10 Power grid
 =============
 
-The grid uses M1 and M2 rails, M5 and M6 straps that also reach the macros' M4 pins, and an M8 and M9
-mesh. M7 carries only vias for power. The stack from M5 to M8 is held to four rows of cuts, because its landing
-on M6 under a 1.6 um M8 strap is otherwise taller than M6 allows. The grid is fed at M9 points at the parent grid's pitch. The
-macro powers for the drop analysis are given in section 7, 31.5 mW in all. The static drop limit of
-the specification is 3% per rail. The block is flat, so the whole limit is its own, and the drop of
-the parent grid above the feed points is not part of this figure. In run signoff-l1-24 the drop was 10.5% on VDD and 13.5% on VSS, at the
-PTT register files, with 93.9 mW of macro power from the kit's placeholder views plus the
-specification's figures. This target is open (runs/signoff-l1-24.rst).
+10.1 Supply boundary
+--------------------
+
+The block's supply pins are its M9 straps, 1.6 um wide, with VDD and VSS each every 10.8 um across
+the whole height of the die. The parent grid lands on every M9 strap and owns the drop above them.
+The specification's 3% per rail is the block's own share, measured from those pins at the typical
+supply of 0.7 V at which the drop is judged, so each rail has 21 mV.
+
+10.2 Currents
+-------------
+
+The sign-off power adds a figure to each macro view's own power. That figure is the specification's
+macro power less the view's own mean at the workload, and never below 0. The kit's views draw more
+than the specification assumes for three of the four macros, and that surplus stays in, so the grid
+carries 62.5 mW of macro power against the specification's 31.5 mW. The following table gives the
+figures of run ir-grid (runs/ir-grid.rst).
+
+==================  =====  ==============  ===========  ========  ===========
+Macro               Count  Specification   View's own   Added     Drop uses
+                           (mW each)       (mW each)    (mW)      (mW each)
+==================  =====  ==============  ===========  ========  ===========
+fakeram_256x64      16     1.5             2.420        0         2.420
+fakeram_256x128     1      2.5             2.424        0.076     2.500
+fakeram7_256x32     1      1.0             2.419        0         2.419
+fakeregfile_64x64   4      1.0             4.715        0         4.715
+==================  =====  ==============  ===========  ========  ===========
+
+With 10.2 mW of standard cells the block draws 72.6 mW, 104 mA on each rail. The regions are given
+in the following table.
+
+=========================================  =========  =======  ===========================
+Region                                     Power      Current  Area
+=========================================  =========  =======  ===========================
+PTT register files, both pipes             18.9 mW    27 mA    four of 8.36 um x 28 um
+L2 tag and data rows                       38.7 mW    55 mA    sixteen of 16.72 um x 42 um
+256x128 and 256x32 in the band             4.9 mW     7 mA     two macros
+standard cells                             10.2 mW    15 mA    about 14,000 um2 of cells
+=========================================  =========  =======  ===========================
+
+The register files are the densest load, 6.7 mA each on 234 um2, and they set the grid.
+
+10.3 Grid and drop budget
+-------------------------
+
+M1 and M2 rails follow the rows and reach M5 through stacks every 5.4 um. M5 straps (0.12 um) and
+M6 straps (0.288 um) cross the core and the macros at 5.4 um for each net, and an M8 and M9 mesh
+(1.6 um) at 10.8 um for each net feeds them through stacks of two rows of cuts from M5 to M8. M7
+carries only the vias of these stacks. Each register file has a grid of its own, with M5 straps
+every 1.08 um for each net over its 18 M4 bars of each net and stacks of four rows to M8. The
+256x128 has one as well, with the core's M5 straps but only one M6 strap pair in four, because the
+band's east-west wires cross it on M6, the only horizontal layer above it.
+
+The stacks of the core grid are held to two rows of cuts. Each stack lands on M6, where it takes
+about four of the nine M6 tracks of a 0.57 um routing cell, and over the macro rows M6 is the only
+horizontal layer left for signals. The mesh at 10.8 um doubles the number of stacks against the
+first grid, so the rows of cuts were halved to keep the M6 tracks that the stacks take about as
+they were.
+
+The 21 mV of each rail are split along the path of a register file's current in the following
+table. The estimates use the kit's sheet and cut resistances (M5 0.463 ohm a square, M8 0.401,
+V4 and V5 11.8 ohm a cut, V6 and V7 8.2).
+
+=========================  ==============================================  =========  =========
+Part                       Design                                          Budget     Estimate
+=========================  ==============================================  =========  =========
+M4 bars to M5              144 crossings of one cut for each net           1 mV       0.6 mV
+M5 straps over the macro   0.12 um every 1.08 um, at most 5.4 um to a      3 mV       1.7 mV
+                           stack
+M5 to M8 stacks            four rows, one stack every 10.8 um a strap,     4 mV       2.3 mV
+                           0.32 mA each
+M8 mesh                    1.6 um every 10.8 um, fed by M9 every 10.8 um   3 mV       0.6 mV
+M8 to M9                   about 190 cuts a crossing                       1 mV       0.1 mV
+standard-cell rails        M1 and M2 to M5 every 5.4 um                    3 mV       0.6 mV
+margin                                                                     6 mV
+=========================  ==============================================  =========  =========
+
+The first grid had the M8 and M9 mesh at 21.6 um and no grid of the register files' own. An M5
+strap then ran up to 10.8 um to its stack with the whole current of a register file on one or two
+straps, and the drop reached 29.6 mV (4.2%) with the macro figures above, and 10.5% and 13.5% with
+the specification's figures counted on top of the views' own (run signoff-l1-24). The grid of this
+section was sized with the router's own drop analysis on the routed database
+(scripts/grid_drop.tcl) and confirmed by the sign-off (runs/ir-grid.rst).
 
 11 Timing budgets
 =================

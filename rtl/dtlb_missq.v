@@ -62,6 +62,7 @@ module dtlb_missq (
     // fill notice
     output reg          ls_fill_valid,
     output reg  [35:0]  ls_fill_vpn,
+    output reg  [15:0]  ls_fill_asid,
     output reg          ls_fill_fault
 );
 
@@ -232,11 +233,13 @@ module dtlb_missq (
         if (rst) begin
             ls_fill_valid <= 1'b0;
             ls_fill_vpn   <= 36'd0;
+            ls_fill_asid  <= 16'd0;
             ls_fill_fault <= 1'b0;
         end else begin
             ls_fill_valid <= notice_found;
             if (notice_found) begin
                 ls_fill_vpn   <= entry_vpn[notice_entry];
+                ls_fill_asid  <= entry_asid[notice_entry];
                 ls_fill_fault <= fault[notice_entry];
             end
         end

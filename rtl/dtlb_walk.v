@@ -25,6 +25,7 @@ module dtlb_walk (
     input  wire [2:0]   walk_rsp_index,
     input  wire         walk_rsp_size,
     input  wire         walk_rsp_fault,
+    input  wire         walk_idle,
 
     // new walks from the L2 slots
     input  wire         push,
@@ -98,6 +99,20 @@ module dtlb_walk (
         end
     end
 
+    // A walk from before a reset may still be answered, and its response would
+    // serve a new request of the same page, so no request is sent until the
+    // walker has been seen idle. Earlier responses find no open request and
+    // are dropped.
+    reg         walker_clear;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            walker_clear <= 1'b0;
+        end else if (walk_idle) begin
+            walker_clear <= 1'b1;
+        end
+    end
+
     // the request register holds the oldest unsent walk until the walker takes it
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -110,7 +125,7 @@ module dtlb_walk (
             ev_walk <= handshake;
             if (handshake) begin
                 walk_req_valid <= 1'b0;
-            end else if (!walk_req_valid && has_waiting) begin
+            end else if (!walk_req_valid && has_waiting && walker_clear) begin
                 walk_req_valid <= 1'b1;
                 walk_req_vpn   <= req_vpn;
                 walk_req_asid  <= req_asid;

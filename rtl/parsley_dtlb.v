@@ -35,6 +35,7 @@ module parsley_dtlb #(
     output wire [7:0]   ls1_rsp_attr,
     output wire         ls_fill_valid,
     output wire [35:0]  ls_fill_vpn,
+    output wire [15:0]  ls_fill_asid,
     output wire         ls_fill_fault,
     output wire         walk_req_valid,
     input  wire         walk_req_ready,
@@ -49,6 +50,7 @@ module parsley_dtlb #(
     input  wire [2:0]   walk_rsp_index,
     input  wire         walk_rsp_size,
     input  wire         walk_rsp_fault,
+    input  wire         walk_idle,
     input  wire         inv_valid,
     output wire         inv_ready,
     input  wire [2:0]   inv_op,
@@ -523,6 +525,7 @@ module parsley_dtlb #(
         .open_asid       (mq_open_asid),
         .ls_fill_valid   (ls_fill_valid),
         .ls_fill_vpn     (ls_fill_vpn),
+        .ls_fill_asid    (ls_fill_asid),
         .ls_fill_fault   (ls_fill_fault)
     );
 
@@ -687,6 +690,7 @@ module parsley_dtlb #(
         .walk_rsp_index  (walk_rsp_index),
         .walk_rsp_size   (walk_rsp_size),
         .walk_rsp_fault  (walk_rsp_fault),
+        .walk_idle       (walk_idle),
         .push            (wk_push),
         .push_entry      (wk_push_entry),
         .push_copy       (wk_push_copy),

@@ -52,6 +52,7 @@ module reset_x_tb;
     wire         ls_fill_valid;
     wire [35:0]  ls_fill_vpn;
     wire         ls_fill_fault;
+    wire [15:0]  ls_fill_asid;
     wire         walk_req_valid;
     wire [35:0]  walk_req_vpn;
     wire [15:0]  walk_req_asid;
@@ -96,6 +97,7 @@ module reset_x_tb;
         .ls_fill_valid   (ls_fill_valid),
         .ls_fill_vpn     (ls_fill_vpn),
         .ls_fill_fault   (ls_fill_fault),
+        .ls_fill_asid    (ls_fill_asid),
         .walk_req_valid  (walk_req_valid),
         .walk_req_ready  (1'b1),
         .walk_req_vpn    (walk_req_vpn),
@@ -109,6 +111,7 @@ module reset_x_tb;
         .walk_rsp_index  (3'd0),
         .walk_rsp_size   (1'b0),
         .walk_rsp_fault  (1'b0),
+        .walk_idle       (1'b1),
         .inv_valid       (1'b0),
         .inv_ready       (inv_ready),
         .inv_op          (3'd0),
