@@ -7,8 +7,7 @@ Run ir-grid: power grid and congestion
 
 The static drop of run signoff-l1-24 was 10.5% on VDD and 13.5% on VSS at the PTT register files,
 against the specification's 3%. In this run the sign-off measured 0.98% (6.86 mV) on VDD and 1.06%
-(7.42 mV) on VSS, on the layout that ``make final`` built from the commit named in
-runs/README.rst. The figures of the two layouts are given in the following table.
+(7.42 mV) on VSS, on the layout that ``make final`` built from commit 44e0ca5. The figures of the two layouts are given in the following table.
 
 ======================================  ==========================  ==========================
 Figure                                  signoff-l1-24               ir-grid
