@@ -80,7 +80,7 @@ scan-check: $(FINAL_NETLIST)
 	scripts/scan_shift_check.sh $(FINAL_NETLIST) $(SCAN_CHAINS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv $(BUILD)/eco
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -124,6 +124,38 @@ $(LAYOUT_DIR)/final.sha: $(ROUTED) FORCE
 	$(call refresh_stamp,$(LAYOUT_DIR)/route.sha $(FINAL_SCRIPTS) $(FLOW_CONFIG),)
 
 include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+
+# The ECO revision is built from a copy of the sources with eco/rtl.patch
+# applied, and eco/tb.patch where it exists. Its synthesis runs the rule of
+# the base revision on the copied RTL, into a folder of its own.
+ECO_DIR       = $(BUILD)/eco
+ECO_SRC       = $(ECO_DIR)/src
+ECO_PATCHES   = $(wildcard $(CURDIR)/eco/rtl.patch $(CURDIR)/eco/tb.patch)
+ECO_LISTED    = $(shell cd $(CURDIR) && python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
+                print(" ".join(d["files"] + d["inc"] + b["files"] + b["inc"] + b["data"]))')
+ECO_SOURCES   = $(sort $(shell cd $(CURDIR) && find rtl tb model -type f) $(ECO_LISTED))
+ECO_RTL_FILES = $(patsubst $(CURDIR)/rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-src eco-synth
+
+eco-src: $(ECO_SRC)/patched
+
+eco-synth: $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
+
+$(ECO_DIR)/src.sha: FORCE
+	$(call refresh_stamp,$(addprefix $(CURDIR)/,$(ECO_SOURCES)) $(ECO_PATCHES),)
+
+$(ECO_SRC)/patched: $(ECO_DIR)/src.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cd $(CURDIR) && cp -r rtl tb model $(ECO_SRC)/ && cp --parents $(ECO_LISTED) $(ECO_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(CURDIR)/eco/rtl.patch
+	if [ -f $(CURDIR)/eco/tb.patch ]; then patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(CURDIR)/eco/tb.patch; fi
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Continuous integration

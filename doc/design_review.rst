@@ -84,8 +84,8 @@ C3    A reset of five clk cycles between two pclk edges     medium    The export
 ====  ====================================================  ========  ===================================================  ===============================
 
 C1 and part (b) of R4 concern the dirty-state update, which only the ECO revision builds (interface,
-section 12). The runs named for them check the base revision, where the update is absent, and no
-bench run of the ECO revision covers them yet.
+section 12). The runs named for them check the base revision, where the update is absent, and the
+run list of the ECO revision (eco/design.json) does not yet name a run for them.
 
 3 Findings after the RTL freeze
 ===============================

@@ -68,7 +68,8 @@ It runs the sign-off command's lock, design, bench and mutant checks, the flow t
 placement, the floorplan check, the equivalence check of the placed netlist against the RTL, and the
 early sign-off on the placed DEF, and ends with a count of passed and failed steps.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make equiv`,
+Other targets: `make synth`, `make eco-synth` (the ECO revision, from the sources that
+`make eco-src` patches into `build/eco/src/`), `make floorplan`, `make place`, `make check-floorplan`, `make equiv`,
 `make outline`, `make resize`, `make cts`, `make grt`, `make route`, `make final` (the GDS),
 `make scan-check`, `make clock-report`, `make slvt-share`, `make model` (the Murphi models, outside
 CI), and `make signoff`, which builds everything from a clean checkout to GDS and runs the sign-off
@@ -85,6 +86,7 @@ Verilator 5 and OpenROAD for pictures.
 |---|---|
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), integration notes (`integration.rst`), design review record |
 | `rtl/` | RTL, one module per file, with the SRAM, clock-gate and synchronizer wrappers |
+| `eco/` | ECO revision (dirty-state update): RTL patch against `rtl/`, design description |
 | `tb/`, `model/` | self-checking testbench, reference model, Murphi models, macro models |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | layout settings and hooks: floorplan, power grid, scan, hand-off views |
