@@ -227,9 +227,10 @@ that entry replays into a new walk.
 6 Walker
 ========
 
-The block sends at most one walk per miss-queue entry and has at most four walks open. A request
-stays valid with constant fields until walk_req_ready is 1. walk_req_store is 1 when a store has
-merged into the entry before the request was sent.
+The block sends at most one walk per miss-queue entry and has at most four walks open. Walks are
+requested in the order that section 11.3 gives. A request stays valid with constant fields until
+walk_req_ready is 1. walk_req_store is 1 when a store has merged into the entry before the request
+was sent.
 
 The walker drives walk_idle to 1 in every cycle in which it has no walk open and no response
 waiting, so walk_rsp_valid is 0 whenever walk_idle is 1. The block reads walk_idle only to end the
@@ -418,11 +419,12 @@ two fill notices due in one cycle                           one is sent, the oth
 ``inv_`` port and APB maintenance waiting in one cycle          the ``inv_`` port operation is accepted first
 ==========================================================  =========================================================
 
-11 Prefetch buffer and L2 replacement
-=====================================
+11 Prefetch buffer, L2 replacement and miss order
+=================================================
 
-The prefetch buffer and the L2 replacement change only which misses need a walk. Their rules are
-given here so that a test can predict the walks exactly.
+The prefetch buffer, the L2 replacement and the miss-queue order change only which misses need a
+walk and in which order the walks are requested. Their rules are given here so that a test can
+predict the walks exactly.
 
 11.1 Prefetch buffer
 --------------------
@@ -491,11 +493,12 @@ which an update was dropped, so two drops in one cycle count once.
 
 A lookup is repeated, with a history step of its own, when its tag compare met an invalidation in
 progress, when four misses were already waiting to be installed, or when the prefetch buffer hit
-while the previous buffer fill was not yet installed. How often this happens, and the order in which
-waiting misses reach the L2, depend on timing. A test that presents each access only after the
-previous one was answered by a hit or followed by its notice, with no maintenance in progress, has
-exactly one L2 lookup for each queued miss, in access order, and every counter update is written
-before the next lookup. In such a test the rules above give every victim exactly.
+while the previous buffer fill was not yet installed. How often this happens depends on timing, and
+the order in which waiting misses then reach the L2 is given in section 11.3. A test that presents
+each access only after the previous one was answered by a hit or followed by its notice, with no
+maintenance in progress, has exactly one L2 lookup for each queued miss, in access order, and every
+counter update is written before the next lookup. In such a test the rules above give every victim
+exactly.
 
 For example, let every PC hash be 0 from reset, so that every signature is 0, and present 22 new
 pages of one set in turn. The first eight fill ways 0 to 7. Each of the next twelve evicts the way of
@@ -505,6 +508,49 @@ rank 7. The twenty-second page then evicts the twenty-first, the most recent pag
 not the fourteenth, which holds rank 7. A later access of the twenty-first page that misses the L1
 walks again, and one of the fourteenth hits in the L2. With dead_predict_enable at 0 the fourteenth
 page is evicted instead.
+
+11.3 Miss-queue order
+---------------------
+
+The miss queue holds eight entries, numbered 0 to 7. A miss that needs a new entry (section 4.5)
+takes the lowest-numbered free entry at the end of its response cycle. When both pipes open an entry
+in one cycle, pipe 0 takes the lowest free entry and pipe 1 the next one. An entry is free again from
+the cycle in which its notice is sent.
+
+An entry waits for an L2 lookup from the cycle after its response cycle, and again after each of its
+lookups that is repeated (section 11.2). An entry whose lookup was repeated because four misses were
+waiting to be installed, with no invalidation in progress, can take a lookup again only after one of
+them has been installed or has ended without an installation.
+
+The L2 makes at most one lookup a cycle. It makes none while an invalidation (operations 0 to 3) is
+in progress, from the cycle after its acceptance up to its commit, which for an ``inv_`` port
+operation is the cycle before inv_done. It makes none either in a cycle that a fill, a maintenance
+step or the L2 initialization takes. With no fill waiting, waiting entries therefore get lookups in
+consecutive cycles.
+
+Of the entries that wait and may take a lookup, the lookup goes to the first one in the order P + 1,
+P + 2, ..., P + 8, counted modulo 8, where P is the entry of the most recent L2 lookup, repeated
+lookups included. Every rst_n sets P to 7, so entry 0 comes first after it. A lookup that misses
+both the L2 and the prefetch buffer and is not repeated gets a walk, and walk requests are sent in
+the order of these lookups.
+
+The order shows at the ports when several entries wait at once. This is the case for misses queued
+while an invalidation is in progress, which all wait for its commit, and for entries whose lookups
+were repeated while four misses waited to be installed, which wait together for the next
+installation. A single entry that waits alone gets the next lookup, so a test can set P by opening
+entries one at a time.
+
+For example, let the queue be empty with no walk open, and let one pipe present misses of three new
+pages in consecutive cycles. They open entries 0, 1 and 2, and P is 2 after their lookups. After
+their notices, while an invalidation is in progress, both pipes present misses of six new pages in
+three consecutive cycles, which open entries 0 to 5. After the commit the entries get their lookups
+in the order 3, 4, 5, 0, 1 and 2. The first four get walks. The lookups of entries 1 and 2 are
+repeated, because four misses now wait to be installed, and P is then 2, so entry 1 is served before
+entry 2 when installations free places. If none of the six pages is held by the L2 or the prefetch
+buffer and the walker takes no request until all six entries have had a lookup, the walk requests
+follow the entries in the order 3, 4, 5, 0, 1 and 2. With four misses held instead of six, in
+entries 0 to 3, the order is 3, 0, 1 and 2. If an rst_n comes between the notices of the three
+misses and the invalidation, the order of the four is 0, 1, 2 and 3.
 
 12 ECO revision
 ===============
