@@ -43,6 +43,7 @@ route-l1-24, pass 5    GDS               +120.7    0.0       +12.9     11 tracks
 signoff-l1-24, pass 6  whole sign-off    +151.0    0.0       +11.7     3 tracks on 3 edges        0        8,219
 make signoff, clean    whole sign-off    +151.0    0.0       +11.7     3 tracks on 3 edges        0        8,219
 ir-grid                power, ir, slack  +179.1    0.0       +10.2     5 tracks on 5 edges        0        not taken
+signoff-base, clean    whole sign-off    +179.1    0.0       +10.2     5 tracks on 5 edges        0        8,213
 =====================  ================  ========  ========  ========  =========================  =======  ===========
 
 The trial run fp-l1-32-trial stood on the plan's outline of 191.214 um x
@@ -102,6 +103,9 @@ Each run that decided something has a record of its own:
 * ``ir-grid.rst`` feeds the grid over the block pins, sizes it for the
   register files and reworks the floorplan where global routing overflowed,
   on the layout of commit 44e0ca5. Its picture is in ``ir-grid/``.
+* ``signoff-base.rst`` is the whole sign-off of the base revision from a
+  clean clone of commit 74b3860, which passed. Its picture is in
+  ``signoff-base/``.
 * ``cts-trunk-trials.rst`` compares hand trunks with the tree builder's own
   tree and decides the clock tree.
 * ``route-l1-24.rst`` takes the 24-entry design from scan stitching to the

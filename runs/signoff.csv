@@ -2,16 +2,17 @@ name,figure,value
 parsley_dtlb,bench_l2_slots_per_cycle,1
 parsley_dtlb,bench_ptt_hit_latency,4
 parsley_dtlb,bench_translations_per_cycle,2
-parsley_dtlb,cell_area_um2,8219.46
+parsley_dtlb,cell_area_um2,8212.59
 parsley_dtlb,core_area_um2,27946.8
 parsley_dtlb,die_area_um2,28679.9
+parsley_dtlb,die_aspect,1.29583
 parsley_dtlb,excepted_endpoints,1412
 parsley_dtlb,exceptions,14
-parsley_dtlb,hold_slack_ns,0.011676
+parsley_dtlb,hold_slack_ns,0.010204
 parsley_dtlb,max_delays_ns,1.176
 parsley_dtlb,period_ns,1.176
-parsley_dtlb,power_mw,104.065
-parsley_dtlb,setup_slack_ns,0.150981
-parsley_dtlb,synth_cells,45340
-parsley_dtlb,timed_endpoints,42416
-parsley_dtlb,wire_length_um,528613
+parsley_dtlb,power_mw,72.5644
+parsley_dtlb,setup_slack_ns,0.179089
+parsley_dtlb,synth_cells,45593
+parsley_dtlb,timed_endpoints,42516
+parsley_dtlb,wire_length_um,509934
