@@ -60,16 +60,16 @@
   "plusargs": [
    "+test=workload +seed=1",
    "+test=reset +seed=2",
-   "+test=ptt +seed=3",
+   "+test=ptt+eco_ptt +seed=3",
    "+test=missq +seed=4",
    "+test=inval +seed=5",
    "+test=regs +seed=6",
-   "+test=dirty +seed=7",
-   "+test=murphi +seed=8",
-   "+test=random +seed=9",
+   "+test=dirty+eco_off+eco_on +seed=7",
+   "+test=murphi+eco_l2 +seed=8",
+   "+test=random+eco_flip +seed=9",
    "+test=pfb +seed=10",
    "+test=lru +seed=11",
-   "+test=review +seed=12"
+   "+test=review+eco_flip +seed=12"
   ],
   "timescale": "1ns/1ps"
  },
