@@ -37,6 +37,13 @@ FINAL_DEF      = $(RESULTS_DIR)/6_final.def
 FINAL_GDS      = $(RESULTS_DIR)/6_final.gds
 FINAL_NETLIST  = $(RESULTS_DIR)/6_final.v
 
+# The ECO layout starts from ECO_BASE, the routed base database.
+ECO_BASE      ?= $(RESULTS_DIR)/6_final.odb
+ECO_LAYOUT_DIR = $(BUILD)/eco/layout
+ECO_RESULTS    = $(ECO_LAYOUT_DIR)/results/asap7/$(DESIGN)/eco
+ECO_GDS        = $(ECO_RESULTS)/6_final.gds
+ECO_SCRIPTS    = $(addprefix $(CURDIR)/flow/eco/,netlist.tcl apply.tcl) $(CURDIR)/scripts/eco_edits.py
+
 .PHONY: all synth floorplan outline place check-floorplan equiv clean FORCE
 .PHONY: resize cts grt route final clock-report slvt-share scan-check
 
@@ -157,6 +164,18 @@ $(ECO_SRC)/patched: $(ECO_DIR)/src.sha
 	if [ -f $(CURDIR)/eco/tb.patch ]; then patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(CURDIR)/eco/tb.patch; fi
 	touch $@
 
+# The ECO layout carries the resynthesized change into the routed base by
+# netlist edits. eco-scan-check shifts through its chains, and eco-paths
+# gives the slack of the PTT and L1 hit paths on the base and on it.
+.PHONY: eco eco-scan-check eco-paths
+
+eco: eco-synth
+	$(MAKE) --no-print-directory $(ECO_GDS)
+
+eco-scan-check: $(ECO_RESULTS)/6_final.v
+	scripts/scan_shift_check.sh $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/4_scan_chains.txt \
+	    --work $(ECO_DIR)/scan_shift_check
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -164,13 +183,15 @@ $(ECO_SRC)/patched: $(ECO_DIR)/src.sha
 # Every step runs even after a failure, so one landing shows every miss; the
 # last line counts them.
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+ECO_CONFIG     = signoff/$(DESIGN)_eco.toml
 CI_CHECKS      = lock,design,bench,coverage,mutants
+CI_ECO_CHECKS  = lock,design,bench
 
-.PHONY: ci ci-signoff ci-early
+.PHONY: ci ci-signoff ci-signoff-eco ci-early
 
 ci:
 	@passed=0; failed=0; \
-	for step in ci-signoff place check-floorplan equiv ci-early; do \
+	for step in ci-signoff ci-signoff-eco place check-floorplan equiv ci-early; do \
 	    echo "==== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "==== $$step FAILED"; fi; \
@@ -181,6 +202,9 @@ ci:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
+ci-signoff-eco: eco-src
+	signoff run $(ECO_CONFIG) --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci-eco
+
 ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 include model/murphi/model.mk
@@ -190,14 +214,16 @@ include flow/views/views.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off, then the project's own checks of the targets that the
-# command does not measure. Every step runs; the last line counts them.
-.PHONY: signoff signoff-run reset-check reset-check-netlist
+# The whole sign-off of each revision, the project's own checks of the
+# targets that the command does not measure, and the hand-off views of both.
+# Every step runs; the last line counts them.
+.PHONY: signoff signoff-run signoff-run-eco reset-check reset-check-netlist
 
 signoff:
 	@passed=0; failed=0; \
 	for step in final signoff-run check-floorplan equiv reset-check reset-check-netlist \
-	            scan-check clock-report slvt-share; do \
+	            scan-check clock-report slvt-share eco signoff-run-eco eco-scan-check \
+	            views views-eco; do \
 	    echo "==== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "==== $$step FAILED"; fi; \
@@ -210,6 +236,9 @@ SIGNOFF_FLAGS ?=
 
 signoff-run: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+signoff-run-eco: eco
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
 reset-check:
 	scripts/reset_x_check.sh

@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------------
+# paths.tcl   Slack of the PTT and L1 hit paths of one layout
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(PATHS_DB)
+read_sdc $::env(PATHS_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+read_spef $::env(PATHS_SPEF)
+
+# PTT hit: the S2 hit register of each pipe. L1 hit: the S4 registers that
+# take the served term.
+set groups {
+    ptt_hit {s2_ptt_hit}
+    l1_hit  {rsp_hit ev_l1_hit ev_miss rsp_replay m_valid s4_refill rsp_ppn rsp_attr}
+}
+
+set channel [open $::env(PATHS_REPORT) w]
+foreach pipe {u_pipe0 u_pipe1} {
+    foreach {group registers} $groups {
+        set pins {}
+        foreach register $registers {
+            foreach cell [get_cells -quiet "$pipe.$register*"] {
+                lappend pins {*}[get_pins -quiet -of_objects $cell -filter "name == D"]
+            }
+        }
+        if {![llength $pins]} {
+            puts $channel "$pipe $group no registers"
+            continue
+        }
+        set path [find_timing_paths -path_delay max -corner slow -to $pins]
+        set slack [get_property $path slack]
+        set end [get_full_name [get_property $path endpoint]]
+        puts $channel [format "%-8s %-8s slack %8.1f ps  at %s" $pipe $group $slack $end]
+    }
+}
+close $channel
+
+set channel [open $::env(PATHS_REPORT)]
+puts [read $channel]
+close $channel

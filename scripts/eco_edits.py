@@ -1,0 +1,1659 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# eco_edits.py   Netlist edits that carry a resynthesized change into layout
+# ----------------------------------------------------------------------------
+
+"""Compare the routed base netlist with a resynthesized one and write edits."""
+
+import argparse
+import fnmatch
+import gzip
+import hashlib
+import os
+import random
+import re
+import shlex
+import subprocess
+import sys
+from collections import defaultdict
+
+# ----------------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------------
+
+
+def open_text(path):
+    if path.endswith(".gz"):
+        return gzip.open(path, "rt", errors="replace")
+    return open(path, errors="replace")
+
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.inputs = []
+        self.outputs = []
+        self.functions = {}
+        self.clocks = set()
+        self.buses = {}
+        self.sequential = False
+
+
+def read_liberty(paths):
+    cells = {}
+    cell_pattern = re.compile(r"^\s*cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)")
+    pin_pattern = re.compile(r"^\s*(pin|bus)\s*\(\s*\"?([^\s\")]+)\"?\s*\)")
+    type_pattern = re.compile(r"^\s*type\s*\(\s*(\S+?)\s*\)")
+    for path in paths:
+        widths = {}
+        cell = None
+        pin = None
+        bus_type = None
+        with open_text(path) as stream:
+            for line in stream:
+                match = type_pattern.match(line)
+                if match:
+                    bus_type = match.group(1)
+                    continue
+                if bus_type is not None:
+                    if "bit_from" in line:
+                        widths[bus_type] = [int(line.split(":")[1].strip(" ;\n")), None]
+                        continue
+                    if "bit_to" in line:
+                        widths[bus_type][1] = int(line.split(":")[1].strip(" ;\n"))
+                        bus_type = None
+                        continue
+                match = cell_pattern.match(line)
+                if match:
+                    cell = Cell(match.group(1))
+                    cells[cell.name] = cell
+                    pin = None
+                    continue
+                if cell is None:
+                    continue
+                match = pin_pattern.match(line)
+                if match:
+                    pin = match.group(2)
+                    kind = match.group(1)
+                    if kind == "bus":
+                        cell.buses[pin] = None
+                    continue
+                stripped = line.strip()
+                if stripped.startswith(("ff ", "ff(", "latch ", "latch(", "statetable", "memory")) \
+                        or stripped.startswith("clock_gating_integrated_cell"):
+                    cell.sequential = True
+                    continue
+                if pin is None:
+                    continue
+                if stripped.startswith("direction"):
+                    direction = stripped.split(":")[1].strip(" ;")
+                    if direction == "input":
+                        cell.inputs.append(pin)
+                    elif direction == "output":
+                        cell.outputs.append(pin)
+                elif stripped.startswith("function"):
+                    cell.functions[pin] = stripped.split(":", 1)[1].strip(" ;").strip('"')
+                elif stripped.startswith("clock ") or stripped.startswith("clock:"):
+                    if "true" in stripped:
+                        cell.clocks.add(pin)
+                elif stripped.startswith("bus_type") and pin in cell.buses:
+                    cell.buses[pin] = stripped.split(":")[1].strip(" ;")
+        for cell_name, cell in cells.items():
+            for bus, type_name in list(cell.buses.items()):
+                if isinstance(type_name, str) and type_name in widths:
+                    cell.buses[bus] = tuple(widths[type_name])
+    for cell in cells.values():
+        if cell.outputs and not cell.functions:
+            cell.sequential = True
+        if cell.buses:
+            cell.sequential = True
+    return cells
+
+
+# ----------------------------------------------------------------------------
+# Cell functions
+# ----------------------------------------------------------------------------
+
+TOKEN = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_]*|[01]|[!'*&+|^()])")
+
+
+def truth_table(expression, pins):
+    """Truth table of a Liberty function: bit i holds the value for the input
+    code i, in which pin k is bit k."""
+    size = 1 << len(pins)
+    full = (1 << size) - 1
+    values = {pin: var_mask(len(pins), index) for index, pin in enumerate(pins)}
+
+    tokens = []
+    position = 0
+    text = expression.strip()
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            raise ValueError(f"cannot read function {expression!r}")
+        tokens.append(match.group(1))
+        position = match.end()
+
+    # adjacent operands are ANDed
+    spaced = []
+    for token in tokens:
+        opens = token in ("(", "!") or re.match(r"[A-Za-z_01]", token)
+        closes = spaced and (spaced[-1] in (")", "'") or re.match(r"[A-Za-z_01]", spaced[-1]))
+        if opens and closes:
+            spaced.append("*")
+        spaced.append(token)
+    tokens = spaced
+    cursor = [0]
+
+    def peek():
+        return tokens[cursor[0]] if cursor[0] < len(tokens) else None
+
+    def take():
+        cursor[0] += 1
+        return tokens[cursor[0] - 1]
+
+    def parse_or():
+        value = parse_xor()
+        while peek() in ("+", "|"):
+            take()
+            value |= parse_xor()
+        return value
+
+    def parse_xor():
+        value = parse_and()
+        while peek() == "^":
+            take()
+            value ^= parse_and()
+        return value
+
+    def parse_and():
+        value = parse_unary()
+        while peek() in ("*", "&"):
+            take()
+            value &= parse_unary()
+        return value
+
+    def parse_unary():
+        if peek() == "!":
+            take()
+            return full & ~parse_unary()
+        value = parse_atom()
+        while peek() == "'":
+            take()
+            value = full & ~value
+        return value
+
+    def parse_atom():
+        token = take()
+        if token == "(":
+            value = parse_or()
+            if take() != ")":
+                raise ValueError(f"unbalanced function {expression!r}")
+            return value
+        if token in ("0", "1"):
+            return full if token == "1" else 0
+        if token not in values:
+            raise ValueError(f"function {expression!r} names {token}, which is no input")
+        return values[token]
+
+    result = parse_or()
+    if cursor[0] != len(tokens):
+        raise ValueError(f"trailing tokens in {expression!r}")
+    return result
+
+
+def var_mask(count, index):
+    mask = 0
+    for code in range(1 << count):
+        if code >> index & 1:
+            mask |= 1 << code
+    return mask
+
+
+def full_mask(count):
+    return (1 << (1 << count)) - 1
+
+
+def cofactor(table, count, index, value):
+    """The table with one input held, still written over all inputs."""
+    mask = var_mask(count, index)
+    shift = 1 << index
+    if value:
+        part = table & mask
+        return part | part >> shift
+    part = table & ~mask & full_mask(count)
+    return part | part << shift
+
+
+def quantify(table, count, indices, exists):
+    for index in indices:
+        low = cofactor(table, count, index, 0)
+        high = cofactor(table, count, index, 1)
+        table = low | high if exists else low & high
+    return table
+
+
+def restrict(table, count, indices):
+    for index in indices:
+        table = cofactor(table, count, index, 0)
+    return table
+
+
+def support(table, count):
+    return [index for index in range(count)
+            if cofactor(table, count, index, 0) != cofactor(table, count, index, 1)]
+
+
+DECOMPOSED = {}
+
+
+def decompose(table, count):
+    """Disjoint-support decomposition into AND, OR and XOR of smaller parts,
+    down to single inputs or blocks that do not split."""
+    key = (table, count)
+    if key in DECOMPOSED:
+        return DECOMPOSED[key]
+    full = full_mask(count)
+    result = None
+    if table == 0:
+        result = ("constant", 0)
+    elif table == full:
+        result = ("constant", 1)
+    else:
+        inputs = support(table, count)
+        if len(inputs) == 1:
+            index = inputs[0]
+            result = ("input", index)
+            if table != var_mask(count, index):
+                result = ("not", result)
+        else:
+            rest = inputs[1:]
+            for choice in range((1 << len(rest)) - 1):
+                first = [inputs[0]] + [rest[k] for k in range(len(rest)) if choice >> k & 1]
+                second = [index for index in inputs if index not in first]
+                left = quantify(table, count, second, True)
+                right = quantify(table, count, first, True)
+                if left & right == table:
+                    result = ("and", [decompose(left, count), decompose(right, count)])
+                    break
+                left = quantify(table, count, second, False)
+                right = quantify(table, count, first, False)
+                if left | right == table:
+                    result = ("or", [decompose(left, count), decompose(right, count)])
+                    break
+                left = restrict(table, count, second)
+                right = restrict(table, count, first)
+                if table & 1:
+                    right ^= full
+                if left ^ right == table:
+                    result = ("xor", [decompose(left, count), decompose(right, count)])
+                    break
+            if result is None:
+                result = ("block", table, inputs)
+    DECOMPOSED[key] = result
+    return result
+
+
+def compact(table, count, inputs):
+    """The table over the listed inputs only."""
+    narrow = 0
+    for code in range(1 << len(inputs)):
+        wide = 0
+        for position, index in enumerate(inputs):
+            if code >> position & 1:
+                wide |= 1 << index
+        if table >> wide & 1:
+            narrow |= 1 << code
+    return narrow
+
+
+def flip_input(table, count, index):
+    mask = var_mask(count, index)
+    shift = 1 << index
+    return (table & mask) >> shift | (table & ~mask & full_mask(count)) << shift
+
+
+def swap_inputs(table, count, first, second):
+    swapped = 0
+    for code in range(1 << count):
+        if table >> code & 1:
+            bit_first = code >> first & 1
+            bit_second = code >> second & 1
+            other = code & ~(1 << first) & ~(1 << second)
+            other |= bit_first << second | bit_second << first
+            swapped |= 1 << other
+    return swapped
+
+
+CLASSES = {}
+
+
+def symmetry_classes(table, count):
+    """Inputs that can trade places without changing the function."""
+    key = (table, count)
+    if key not in CLASSES:
+        parent = list(range(count))
+
+        def find(index):
+            while parent[index] != index:
+                index = parent[index]
+            return index
+
+        for first in range(count):
+            for second in range(first + 1, count):
+                if find(first) != find(second) and swap_inputs(table, count, first, second) == table:
+                    parent[find(second)] = find(first)
+        groups = defaultdict(list)
+        for index in range(count):
+            groups[find(index)].append(index)
+        CLASSES[key] = [groups[root] for root in sorted(groups)]
+    return CLASSES[key]
+
+
+class Function:
+    """One output of a combinational cell."""
+
+    def __init__(self, cell, output):
+        self.pins = sorted(cell.inputs)
+        self.count = len(self.pins)
+        self.table = truth_table(cell.functions[output], self.pins)
+        self.tree = decompose(self.table, self.count)
+        self.kind = "logic"
+        if self.tree == ("input", 0) and self.count == 1:
+            self.kind = "buffer"
+        elif self.tree == ("not", ("input", 0)) and self.count == 1:
+            self.kind = "inverter"
+
+
+# ----------------------------------------------------------------------------
+# Literal graph
+# ----------------------------------------------------------------------------
+
+FALSE, TRUE = 0, 1
+
+
+def negate(literal):
+    return literal ^ 1
+
+
+class Graph:
+    """Nodes shared by both netlists: leaves, n-input AND, n-input XOR and
+    blocks that do not split. A literal is twice a node, plus one when the
+    node is inverted. Equal literals are equal functions."""
+
+    def __init__(self, width):
+        self.keys = [("constant",)]
+        self.ids = {("constant",): 0}
+        self.width = width
+        self.full = (1 << width) - 1
+        self.values = [0]
+
+    def node(self, key):
+        if key not in self.ids:
+            self.ids[key] = len(self.keys)
+            self.keys.append(key)
+            self.values.append(None)
+        return self.ids[key]
+
+    def leaf(self, *key):
+        return self.node(key) << 1
+
+    def conjunction(self, literals):
+        operands = set()
+        pending = list(literals)
+        while pending:
+            literal = pending.pop()
+            if literal == FALSE:
+                return FALSE
+            if literal == TRUE:
+                continue
+            key = self.keys[literal >> 1]
+            if not literal & 1 and key[0] == "and":
+                pending.extend(key[1])
+                continue
+            operands.add(literal)
+        for literal in operands:
+            if negate(literal) in operands:
+                return FALSE
+        if not operands:
+            return TRUE
+        if len(operands) == 1:
+            return operands.pop()
+        return self.node(("and", tuple(sorted(operands)))) << 1
+
+    def parity(self, literals):
+        inverted = 0
+        counts = defaultdict(int)
+        pending = list(literals)
+        while pending:
+            literal = pending.pop()
+            inverted ^= literal & 1
+            node = literal >> 1
+            if node == 0:
+                continue
+            key = self.keys[node]
+            if key[0] == "xor":
+                pending.extend(operand << 1 for operand in key[1])
+                continue
+            counts[node] ^= 1
+        operands = sorted(node for node, odd in counts.items() if odd)
+        if not operands:
+            return inverted
+        if len(operands) == 1:
+            return operands[0] << 1 | inverted
+        return self.node(("xor", tuple(operands))) << 1 | inverted
+
+    def block(self, table, inputs):
+        """A block that does not split, over input literals."""
+        count = len(inputs)
+        inputs = list(inputs)
+        for position, literal in enumerate(inputs):
+            if literal & 1:
+                table = flip_input(table, count, position)
+                inputs[position] = negate(literal)
+        for position, literal in enumerate(inputs):
+            if literal == FALSE:
+                held = cofactor(table, count, position, 0)
+                return self.realize(decompose(held, count), inputs)
+        inverted = table & 1
+        if inverted:
+            table ^= full_mask(count)
+        ordered = list(inputs)
+        for group in symmetry_classes(table, count):
+            for position, literal in zip(group, sorted(inputs[index] for index in group)):
+                ordered[position] = literal
+        return self.node(("block", count, table, tuple(ordered))) << 1 | inverted
+
+    def realize(self, tree, inputs):
+        kind = tree[0]
+        if kind == "constant":
+            return TRUE if tree[1] else FALSE
+        if kind == "input":
+            return inputs[tree[1]]
+        if kind == "not":
+            return negate(self.realize(tree[1], inputs))
+        if kind == "and":
+            return self.conjunction([self.realize(part, inputs) for part in tree[1]])
+        if kind == "or":
+            return negate(self.conjunction([negate(self.realize(part, inputs)) for part in tree[1]]))
+        if kind == "xor":
+            return self.parity([self.realize(part, inputs) for part in tree[1]])
+        table, positions = tree[1], tree[2]
+        narrow = compact(table, len(inputs), positions)
+        return self.block(narrow, [inputs[position] for position in positions])
+
+    # simulation over random words, shared leaves get the same words
+    def leaf_value(self, key):
+        seed = int.from_bytes(hashlib.sha256(repr(key).encode()).digest()[:8], "little")
+        generator = random.Random(seed)
+        chunk = self.width // 8
+        value = 0
+        for index, (depth, high) in enumerate([(1, 0), (1, 1), (2, 0), (2, 1), (4, 0), (4, 1), (6, 0), (6, 1)]):
+            word = (1 << chunk) - 1
+            for _ in range(depth):
+                word &= generator.getrandbits(chunk)
+            if high:
+                word ^= (1 << chunk) - 1
+            value |= word << (index * chunk)
+        return value
+
+    def value(self, literal):
+        node = literal >> 1
+        stack = [node]
+        while stack:
+            current = stack[-1]
+            if self.values[current] is not None:
+                stack.pop()
+                continue
+            key = self.keys[current]
+            kind = key[0]
+            if kind in ("and", "xor", "block"):
+                operands = key[1] if kind != "block" else key[3]
+                nodes = [operand >> 1 for operand in operands] if kind != "xor" else list(operands)
+                missing = [other for other in nodes if self.values[other] is None]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                if kind == "and":
+                    result = self.full
+                    for operand in operands:
+                        result &= self.values[operand >> 1] ^ (self.full if operand & 1 else 0)
+                elif kind == "xor":
+                    result = 0
+                    for operand in operands:
+                        result ^= self.values[operand]
+                else:
+                    count, table = key[1], key[2]
+                    words = [self.values[operand >> 1] ^ (self.full if operand & 1 else 0) for operand in operands]
+                    result = 0
+                    for code in range(1 << count):
+                        if table >> code & 1:
+                            term = self.full
+                            for position, word in enumerate(words):
+                                term &= word if code >> position & 1 else ~word
+                            result |= term
+                    result &= self.full
+                self.values[current] = result
+            else:
+                self.values[current] = self.leaf_value(key)
+            stack.pop()
+        return self.values[node] ^ (self.full if literal & 1 else 0)
+
+    # A miter of two literals for a SAT solver. Nodes deeper than the cut
+    # are left free, so an unsatisfiable miter still proves them equal.
+    def cnf(self, first, second, depth):
+        numbers = {}
+        clauses = []
+        inner = set()
+        level = [first >> 1, second >> 1]
+        for step in range(depth + 1):
+            following = []
+            for node in level:
+                if node in numbers:
+                    continue
+                numbers[node] = len(numbers) + 1
+                if step == depth:
+                    continue
+                inner.add(node)
+                key = self.keys[node]
+                if key[0] == "and":
+                    following.extend(operand >> 1 for operand in key[1])
+                elif key[0] == "xor":
+                    following.extend(key[1])
+                elif key[0] == "block":
+                    following.extend(operand >> 1 for operand in key[3])
+            level = following
+        extra = [len(numbers)]
+
+        def literal_number(literal):
+            number = numbers[literal >> 1]
+            return -number if literal & 1 else number
+
+        def fresh():
+            extra[0] += 1
+            return extra[0]
+
+        def xor_clauses(left, right, out):
+            clauses.extend([[-left, -right, -out], [left, right, -out],
+                            [left, -right, out], [-left, right, out]])
+
+        for node, number in numbers.items():
+            key = self.keys[node]
+            if node == 0:
+                clauses.append([-number])
+            elif node not in inner:
+                continue
+            elif key[0] == "and":
+                operands = [literal_number(operand) for operand in key[1]]
+                for operand in operands:
+                    clauses.append([-number, operand])
+                clauses.append([number] + [-operand for operand in operands])
+            elif key[0] == "xor":
+                operands = [numbers[operand] for operand in key[1]]
+                current = operands[0]
+                for operand in operands[1:-1]:
+                    step = fresh()
+                    xor_clauses(current, operand, step)
+                    current = step
+                xor_clauses(current, operands[-1], number)
+            elif key[0] == "block":
+                count, table = key[1], key[2]
+                operands = [literal_number(operand) for operand in key[3]]
+                for code in range(1 << count):
+                    clause = [-operand if code >> position & 1 else operand
+                              for position, operand in enumerate(operands)]
+                    clause.append(number if table >> code & 1 else -number)
+                    clauses.append(clause)
+        one, two = literal_number(first), literal_number(second)
+        clauses.append([one, two])
+        clauses.append([-one, -two])
+        lines = [f"p cnf {extra[0]} {len(clauses)}"]
+        lines.extend(" ".join(map(str, clause)) + " 0" for clause in clauses)
+        return "\n".join(lines) + "\n"
+
+
+class Prover:
+    """Equality of two literals. Alike in form is equal. Otherwise both must
+    read the same new registers and agree in simulation; where simulation
+    shows a value rarely (fewer than 1 in 64 patterns), a SAT solver must
+    also prove them equal on their cones down to a fixed depth."""
+
+    def __init__(self, graph, command, folder, depth=10):
+        self.graph = graph
+        self.command = shlex.split(command) if command else None
+        self.folder = folder
+        self.depth = depth
+        self.results = {}
+        self.calls = 0
+        self.proved = 0
+        self.new_leaves = set()
+        self.reading = {}
+
+    def reads_new(self, literal):
+        node = literal >> 1
+        if node in self.reading:
+            return self.reading[node]
+        stack = [node]
+        while stack:
+            current = stack[-1]
+            if current in self.reading:
+                stack.pop()
+                continue
+            key = self.graph.keys[current]
+            if key[0] == "and":
+                operands = [operand >> 1 for operand in key[1]]
+            elif key[0] == "xor":
+                operands = list(key[1])
+            elif key[0] == "block":
+                operands = [operand >> 1 for operand in key[3]]
+            else:
+                self.reading[current] = current in self.new_leaves
+                stack.pop()
+                continue
+            missing = [operand for operand in operands if operand not in self.reading]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.reading[current] = any(self.reading[operand] for operand in operands)
+            stack.pop()
+        return self.reading[node]
+
+    def equal(self, first, second):
+        if first == second:
+            return True
+        value = self.graph.value(first)
+        if value != self.graph.value(second) or self.reads_new(first) != self.reads_new(second):
+            return False
+        ones = bin(value).count("1")
+        rare = self.graph.width // 64
+        if rare <= ones <= self.graph.width - rare:
+            return True
+        if self.command is None:
+            return False
+        key = (min(first, second), max(first, second))
+        if key not in self.results:
+            self.calls += 1
+            path = os.path.join(self.folder, "miter.cnf")
+            with open(path, "w") as stream:
+                stream.write(self.graph.cnf(first, second, self.depth))
+            run = subprocess.run(self.command + [path, path + ".proof"], capture_output=True, text=True)
+            if run.returncode not in (10, 20):
+                raise ValueError(f"solver exit {run.returncode}: {run.stdout[-200:]} {run.stderr[-200:]}")
+            self.results[key] = run.returncode == 20
+            self.proved += self.results[key]
+        return self.results[key]
+
+
+# ----------------------------------------------------------------------------
+# Gate-level Verilog
+# ----------------------------------------------------------------------------
+
+CONSTANT = re.compile(r"^(\d*)'([bBhHdD])([0-9a-fA-FxXzZ_]+)$")
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.ports = {}
+        self.instances = {}
+        self.assigns = []
+        self.read(path)
+
+    @staticmethod
+    def split_top(text, separator):
+        parts = []
+        depth = 0
+        current = []
+        index = 0
+        while index < len(text):
+            char = text[index]
+            if char == "\\":
+                end = index
+                while end < len(text) and not text[end].isspace():
+                    end += 1
+                current.append(text[index:end])
+                index = end
+                continue
+            if char in "({":
+                depth += 1
+            elif char in ")}":
+                depth -= 1
+            if char == separator and depth == 0:
+                parts.append("".join(current))
+                current = []
+            else:
+                current.append(char)
+            index += 1
+        if current:
+            parts.append("".join(current))
+        return parts
+
+    @staticmethod
+    def net_names(expression):
+        expression = expression.strip()
+        if not expression:
+            return []
+        if expression.startswith("{"):
+            inner = expression[1:expression.rindex("}")]
+            names = []
+            for part in Netlist.split_top(inner, ","):
+                names.extend(Netlist.net_names(part))
+            return names
+        constant = CONSTANT.match(expression.replace(" ", ""))
+        if constant:
+            width = int(constant.group(1) or 1)
+            base = {"b": 2, "h": 16, "d": 10}[constant.group(2).lower()]
+            digits = constant.group(3).replace("_", "")
+            if re.search(r"[xXzZ]", digits):
+                return ["1'bx"] * width
+            value = int(digits, base)
+            return [f"1'b{value >> bit & 1}" for bit in reversed(range(width))]
+        if expression.startswith("\\"):
+            return [expression[1:].split()[0]]
+        return [expression.replace(" ", "")]
+
+    def read(self, path):
+        with open(path, errors="replace") as stream:
+            text = stream.read()
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", " ", text)
+        body = text[text.index(";", text.index("module")) + 1:text.rindex("endmodule")]
+        for statement in self.split_top(body, ";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            word = statement.split(None, 1)[0]
+            if word in ("input", "output", "inout"):
+                rest = statement[len(word):].strip()
+                bits = None
+                range_match = re.match(r"\[\s*(-?\d+)\s*:\s*(-?\d+)\s*\]\s*(.*)$", rest, re.S)
+                if range_match:
+                    high, low = int(range_match.group(1)), int(range_match.group(2))
+                    bits = range(min(high, low), max(high, low) + 1)
+                    rest = range_match.group(3)
+                for name in rest.split(","):
+                    name = name.strip().lstrip("\\").split()[0]
+                    if bits is None:
+                        self.ports[name] = word
+                    else:
+                        for bit in bits:
+                            self.ports[f"{name}[{bit}]"] = word
+                continue
+            if word in ("wire", "reg", "supply0", "supply1", "tri"):
+                continue
+            if word == "assign":
+                left, right = statement[len("assign"):].split("=", 1)
+                for target, source in zip(self.net_names(left), self.net_names(right)):
+                    self.assigns.append((target, source))
+                continue
+            match = re.match(r"^(\S+)\s+(\\\S+|[^\s(]+)\s*\((.*)\)\s*$", statement, re.S)
+            if not match:
+                raise ValueError(f"{path}: cannot read statement {statement[:120]!r}")
+            cell, name, connections = match.group(1), match.group(2).lstrip("\\"), match.group(3)
+            pins = {}
+            for connection in self.split_top(connections, ","):
+                connection = connection.strip()
+                if not connection:
+                    continue
+                pin_match = re.match(r"^\.\s*([A-Za-z_][A-Za-z0-9_]*)\s*\((.*)\)\s*$", connection, re.S)
+                if not pin_match:
+                    raise ValueError(f"{path}: positional connection in {name}")
+                pins[pin_match.group(1)] = self.net_names(pin_match.group(2))
+            self.instances[name] = (cell, pins)
+
+
+# ----------------------------------------------------------------------------
+# Netlist as literals
+# ----------------------------------------------------------------------------
+
+
+class View:
+    """Drivers, loads and the literal of every net of one netlist."""
+
+    def __init__(self, netlist, library, functions, graph, side):
+        self.netlist = netlist
+        self.library = library
+        self.functions = functions
+        self.graph = graph
+        self.side = side
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.bits = {}
+        for name, (cell_name, pins) in netlist.instances.items():
+            cell = library.get(cell_name)
+            if cell is None:
+                if any(nets for nets in pins.values()):
+                    raise ValueError(f"{netlist.path}: cell {cell_name} of {name} is in no Liberty file")
+                continue
+            for pin, nets in pins.items():
+                for bit, net in self.pin_bits(cell, pin, nets):
+                    self.bits[(name, bit)] = net
+                    if pin in cell.outputs:
+                        self.driver[net] = (name, bit, pin)
+                    else:
+                        self.loads[net].append((name, bit))
+        for target, source in netlist.assigns:
+            self.driver[target] = ("=", source, None)
+            self.loads[source].append(("=", target))
+        self.memo = {}
+
+    @staticmethod
+    def pin_bits(cell, pin, nets):
+        if pin in cell.buses:
+            width = len(nets)
+            return [(f"{pin}[{width - 1 - index}]", net) for index, net in enumerate(nets)]
+        return [(pin, net) for net in nets]
+
+    def function(self, cell_name, output):
+        key = (cell_name, output)
+        if key not in self.functions:
+            self.functions[key] = Function(self.library[cell_name], output)
+        return self.functions[key]
+
+    def is_logic(self, instance, pin):
+        cell = self.library[self.netlist.instances[instance][0]]
+        return not cell.sequential and pin in cell.functions
+
+    def leaf(self, net):
+        if net in ("1'b0", "1'b1"):
+            return TRUE if net == "1'b1" else FALSE
+        if net not in self.driver:
+            if self.netlist.ports.get(net) == "input":
+                return self.graph.leaf("port", net)
+            return self.graph.leaf("undriven", self.side, net)
+        return None
+
+    def of(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            literal = self.leaf(current)
+            if literal is not None:
+                self.memo[current] = literal
+                stack.pop()
+                continue
+            instance, bit, pin = self.driver[current]
+            if instance == "=":
+                if bit in self.memo:
+                    self.memo[current] = self.memo[bit]
+                    stack.pop()
+                else:
+                    stack.append(bit)
+                continue
+            if not self.is_logic(instance, pin):
+                self.memo[current] = self.graph.leaf("register", instance, bit)
+                stack.pop()
+                continue
+            cell_name, pins = self.netlist.instances[instance]
+            function = self.function(cell_name, pin)
+            inputs = [pins.get(name, [None])[0] for name in function.pins]
+            missing = [source for source in inputs if source is not None and source not in self.memo]
+            if missing:
+                if len(stack) > 500000:
+                    raise ValueError(f"{self.netlist.path}: loop through {current}")
+                stack.extend(missing)
+                continue
+            literals = [self.memo[source] if source is not None
+                        else self.graph.leaf("open", self.side, instance, name)
+                        for source, name in zip(inputs, function.pins)]
+            self.memo[current] = self.graph.realize(function.tree, literals)
+            stack.pop()
+        return self.memo[net]
+
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+SCAN_TWIN = {
+    "DFFHQNx1_ASAP7_75t_L": "SDFHx1_ASAP7_75t_L",
+    "DFFHQNx2_ASAP7_75t_L": "SDFHx2_ASAP7_75t_L",
+    "DFFHQNx3_ASAP7_75t_L": "SDFHx3_ASAP7_75t_L",
+}
+
+INVERTER = "INVx1_ASAP7_75t_L"
+BUFFER = "BUFx2_ASAP7_75t_L"
+
+
+def clock_root(view, net):
+    """The port or cell behind a clock net, through buffers and inverters."""
+    for _ in range(200):
+        if net not in view.driver:
+            return f"port:{net}"
+        instance, bit, pin = view.driver[net]
+        if instance == "=":
+            net = bit
+            continue
+        if not view.is_logic(instance, pin):
+            return f"cell:{instance}"
+        cell_name, pins = view.netlist.instances[instance]
+        function = view.function(cell_name, pin)
+        if function.kind not in ("buffer", "inverter"):
+            return f"cell:{instance}"
+        net = pins[function.pins[0]][0]
+    raise ValueError(f"clock net {net} has no root within 200 cells")
+
+
+class Patch:
+    """Edits that make the base compute what the patched netlist computes."""
+
+    def __init__(self, base, patched, library, keep_ports, solver, folder):
+        self.base = base
+        self.patched = patched
+        self.library = library
+        self.keep_ports = keep_ports
+        self.graph = Graph(2048)
+        self.functions = {}
+        self.old = View(base, library, self.functions, self.graph, "base")
+        self.new = View(patched, library, self.functions, self.graph, "patched")
+        self.prover = Prover(self.graph, solver, folder)
+        self.edits = []
+        self.summary = defaultdict(int)
+        self.added = []
+        self.sourced = set()
+        self.released = set()
+        self.counter = 0
+        self.constants = {}
+        self.built = {}
+        self.index = {}
+        self.by_value = defaultdict(list)
+        self.journal = None
+        self.forbidden = set()
+        self.candidates = 600
+
+    def fresh(self, prefix):
+        self.counter += 1
+        return f"eco_{prefix}_{self.counter}"
+
+    def sequential(self, netlist, name):
+        cell = self.library.get(netlist.instances[name][0])
+        return cell is not None and cell.sequential
+
+    # ------------------------------------------------------------------------
+    # Base nets by the value they carry now
+    # ------------------------------------------------------------------------
+
+    def offer(self, literal, net):
+        if literal in self.index:
+            return
+        self.index[literal] = net
+        if literal >> 1:
+            self.by_value[self.graph.value(literal)].append(literal)
+        if self.journal is not None:
+            self.journal.append(literal)
+
+    def begin(self):
+        self.journal = []
+        return (len(self.edits), len(self.added), self.counter, dict(self.built),
+                dict(self.constants), set(self.sourced))
+
+    def undo(self, mark):
+        for literal in self.journal:
+            self.index.pop(literal, None)
+            if literal >> 1:
+                values = self.by_value.get(self.graph.value(literal))
+                if values and literal in values:
+                    values.remove(literal)
+        del self.edits[mark[0]:]
+        del self.added[mark[1]:]
+        self.counter = mark[2]
+        self.built, self.constants, self.sourced = mark[3], mark[4], mark[5]
+        self.journal = None
+
+    def lookup(self, literal):
+        """A base net that carries this literal, by form or by proof."""
+        if literal in self.index and self.index[literal] not in self.forbidden:
+            return self.index[literal]
+        value = self.graph.value(literal)
+        if value in (0, self.graph.full):
+            return None
+        for candidate in self.by_value.get(value, [])[:3]:
+            if self.index[candidate] in self.forbidden:
+                continue
+            if self.prover.equal(candidate, literal):
+                self.summary["nets found by proof"] += 1
+                return self.index[candidate]
+        return None
+
+    def order(self):
+        """Base nets, each after the nets its driver reads."""
+        done = set()
+        ordered = []
+        for start in list(self.old.driver) + [port for port, kind in self.base.ports.items() if kind == "input"]:
+            if start in done:
+                continue
+            stack = [(start, False)]
+            while stack:
+                net, expanded = stack.pop()
+                if net in done:
+                    continue
+                if expanded:
+                    done.add(net)
+                    ordered.append(net)
+                    continue
+                stack.append((net, True))
+                for source in self.inputs_of(net):
+                    if source not in done:
+                        stack.append((source, False))
+        return ordered
+
+    def inputs_of(self, net):
+        driver = self.old.driver.get(net)
+        if driver is None:
+            return []
+        if driver[0] == "=":
+            return [driver[1]]
+        if not self.old.is_logic(driver[0], driver[2]):
+            return []
+        cell_name, pins = self.base.instances[driver[0]]
+        function = self.old.function(cell_name, driver[2])
+        return [pins[pin][0] for pin in function.pins if pins.get(pin)]
+
+    # ------------------------------------------------------------------------
+    # New cells
+    # ------------------------------------------------------------------------
+
+    def cell(self, master, connections):
+        name = self.fresh("cell")
+        self.edits.append(("cell", name, master))
+        for pin, net in connections:
+            self.edits.append(("connect", name, pin, net))
+        self.added.append(name)
+        return name
+
+    def new_net(self):
+        net = self.fresh("net")
+        self.edits.append(("net", net))
+        return net
+
+    def inverter(self, source):
+        net = self.new_net()
+        self.cell(INVERTER, [("A", source), ("Y", net)])
+        self.sourced.add(source)
+        return net
+
+    def constant(self, literal):
+        if literal not in self.constants:
+            net = self.new_net()
+            master, pin = ("TIEHIx1_ASAP7_75t_L", "H") if literal == TRUE else ("TIELOx1_ASAP7_75t_L", "L")
+            self.cell(master, [(pin, net)])
+            self.constants[literal] = net
+        return self.constants[literal]
+
+    def implement(self, net):
+        """A base net that carries what this net of the patched netlist carries,
+        made from nets that already carry their final values."""
+        literal = self.new.of(net)
+        if literal in (FALSE, TRUE):
+            return self.constant(literal)
+        found = self.lookup(literal)
+        if found is not None:
+            return found
+        if net in self.built:
+            return self.built[net]
+        inverse = self.lookup(negate(literal))
+        if inverse is not None:
+            result = self.inverter(inverse)
+        else:
+            driver = self.new.driver.get(net)
+            if driver is None:
+                raise ValueError(f"{net} of the patched netlist has no driver and no base counterpart")
+            if driver[0] == "=":
+                return self.implement(driver[1])
+            instance, bit, output = driver
+            if not self.new.is_logic(instance, output):
+                raise ValueError(f"register {instance} of the patched netlist is missing in the base")
+            cell_name, pins = self.patched.instances[instance]
+            function = self.new.function(cell_name, output)
+            if function.kind == "buffer":
+                return self.implement(pins[function.pins[0]][0])
+            connections = []
+            for pin in sorted(self.library[cell_name].inputs):
+                nets = pins.get(pin)
+                if nets:
+                    source = self.implement(nets[0])
+                    connections.append((pin, source))
+                    self.sourced.add(source)
+            result = self.new_net()
+            connections.append((output, result))
+            self.cell(cell_name, connections)
+        self.built[net] = result
+        self.offer(literal, result)
+        return result
+
+    # ------------------------------------------------------------------------
+    # Endpoints
+    # ------------------------------------------------------------------------
+
+    def endpoints(self, new_sequential, old_sequential):
+        points = []
+        for name in sorted(new_sequential):
+            cell_name, pins = self.patched.instances[name]
+            cell = self.library[cell_name]
+            for pin in cell.inputs:
+                if pin in cell.clocks:
+                    continue
+                for bit, net in View.pin_bits(cell, pin, pins.get(pin, [])):
+                    current = self.old.bits.get((name, bit)) if name in old_sequential else None
+                    points.append((name, bit, current, net))
+        for port, kind in sorted(self.patched.ports.items()):
+            if kind != "output" or any(fnmatch.fnmatchcase(port, pattern) for pattern in self.keep_ports):
+                continue
+            points.append(("port", port, port, port))
+        return points
+
+    def run(self):
+        new_sequential = {name for name in self.patched.instances if self.sequential(self.patched, name)}
+        old_sequential = {name for name in self.base.instances if self.sequential(self.base, name)}
+        added_registers = sorted(new_sequential - old_sequential)
+        removed_registers = sorted(old_sequential - new_sequential)
+
+        # every kept register keeps its clock
+        for name in sorted(new_sequential & old_sequential):
+            cell_new = self.library[self.patched.instances[name][0]]
+            cell_old = self.library[self.base.instances[name][0]]
+            for pin in sorted(cell_new.clocks & cell_old.clocks):
+                net_new = self.new.bits.get((name, pin))
+                net_old = self.old.bits.get((name, pin))
+                if net_new is None or net_old is None:
+                    continue
+                if clock_root(self.new, net_new) != clock_root(self.old, net_old):
+                    raise ValueError(f"the clock of {name} changed from {clock_root(self.old, net_old)} "
+                                     f"to {clock_root(self.new, net_new)}")
+
+        # new registers, first, so that logic may read them
+        for name in added_registers:
+            cell_name, pins = self.patched.instances[name]
+            cell = self.library[cell_name]
+            master = SCAN_TWIN.get(cell_name)
+            if master is None:
+                raise ValueError(f"new register {name} is a {cell_name}, which has no scan twin")
+            root = clock_root(self.new, pins[sorted(cell.clocks)[0]][0])
+            self.edits.append(("flop", name, master, root))
+            self.added.append(name)
+            self.summary["registers added"] += 1
+            for pin in cell.outputs:
+                for bit, net in View.pin_bits(cell, pin, pins.get(pin, [])):
+                    created = self.new_net()
+                    self.edits.append(("connect", name, bit, created))
+                    literal = self.new.of(net)
+                    self.offer(literal, created)
+                    self.prover.new_leaves.add(literal >> 1)
+
+        # Every base net by its value, then the endpoints: those that differ
+        # are fixed by a few nets driven anew where possible, else rewired.
+        for net in self.order():
+            self.offer(self.old.of(net), net)
+        points = self.endpoints(new_sequential, old_sequential)
+        left = self.rectify(points)
+        left += [point for point in points if point[2] is None]
+        self.summary["endpoints rewired"] = len(left)
+        changed = left
+
+        for name, bit, current, net in changed:
+            source = self.implement(net)
+            if source == current:
+                continue
+            self.sourced.add(source)
+            if name == "port":
+                instance, driver_bit, pin = self.old.driver[bit]
+                self.edits.append(("disconnect", instance, driver_bit))
+                self.cell(BUFFER, [("A", source), ("Y", bit)])
+                self.old.loads[bit] = []
+                self.released.add(bit)
+                continue
+            self.edits.append(("connect", name, bit, source))
+            if current is not None:
+                self.old.loads[current] = [load for load in self.old.loads[current] if load != (name, bit)]
+                self.released.add(current)
+
+        # gates that now drive nothing
+        removed = []
+        gone = set()
+        pending = list(self.released)
+        for name in removed_registers:
+            cell = self.library[self.base.instances[name][0]]
+            for pin in cell.inputs:
+                net = self.old.bits.get((name, pin))
+                if net is not None:
+                    self.old.loads[net] = [load for load in self.old.loads[net] if load[0] != name]
+                    pending.append(net)
+        while pending:
+            net = pending.pop()
+            if net in self.base.ports or self.old.loads.get(net) or net in self.sourced:
+                continue
+            driver = self.old.driver.get(net)
+            if driver is None or driver[0] == "=" or driver[0] in gone or driver[0] not in self.base.instances:
+                continue
+            instance = driver[0]
+            if not self.old.is_logic(instance, driver[2]):
+                continue
+            cell_name, pins = self.base.instances[instance]
+            cell = self.library[cell_name]
+            outputs = [self.current_output(instance, output) for output in cell.outputs]
+            if any(self.old.loads.get(other) or other in self.base.ports or other in self.sourced
+                   for other in outputs if other is not None):
+                continue
+            removed.append(instance)
+            gone.add(instance)
+            for pin in cell.inputs:
+                for source in pins.get(pin, []):
+                    self.old.loads[source] = [load for load in self.old.loads[source] if load[0] != instance]
+                    pending.append(source)
+        for name in removed_registers:
+            self.edits.append(("unflop", name))
+        for instance in removed:
+            self.edits.append(("remove", instance))
+        self.summary["registers removed"] = len(removed_registers)
+        self.summary["gates removed"] = len(removed)
+        self.summary["cells added"] = len(self.added)
+        self.summary["proofs tried"] = self.prover.calls
+        self.summary["proofs found"] = self.prover.proved
+        return changed
+
+    # ------------------------------------------------------------------------
+    # Rectification by simulation
+    # ------------------------------------------------------------------------
+
+    def tree_value(self, tree, words):
+        full = self.graph.full
+        kind = tree[0]
+        if kind == "constant":
+            return full if tree[1] else 0
+        if kind == "input":
+            return words[tree[1]]
+        if kind == "not":
+            return full ^ self.tree_value(tree[1], words)
+        if kind == "and":
+            result = full
+            for part in tree[1]:
+                result &= self.tree_value(part, words)
+            return result
+        if kind == "or":
+            result = 0
+            for part in tree[1]:
+                result |= self.tree_value(part, words)
+            return result
+        if kind == "xor":
+            result = 0
+            for part in tree[1]:
+                result ^= self.tree_value(part, words)
+            return result
+        table, positions = tree[1], tree[2]
+        narrow = compact(table, len(words), positions)
+        inputs = [words[position] for position in positions]
+        result = 0
+        for code in range(1 << len(inputs)):
+            if narrow >> code & 1:
+                term = full
+                for index, word in enumerate(inputs):
+                    term &= word if code >> index & 1 else full ^ word
+                result |= term
+        return result
+
+    def simulate(self, nets, values):
+        """Values of base nets, in order, from their drivers' inputs."""
+        for net in nets:
+            driver = self.old.driver.get(net)
+            if driver is None:
+                values[net] = self.graph.value(self.old.of(net))
+                continue
+            if driver[0] == "=":
+                values[net] = values[driver[1]]
+                continue
+            if driver[0] not in self.cells or not self.old.is_logic(driver[0], driver[2]):
+                values.setdefault(net, self.graph.value(self.old.of(net)))
+                continue
+            cell_name, pins = self.cells[driver[0]]
+            function = self.old.function(cell_name, driver[2])
+            words = [values.get(pins[pin][0], 0) if pins.get(pin) else 0 for pin in function.pins]
+            values[net] = self.tree_value(function.tree, words)
+
+    def fanout(self, net, limit=4000):
+        """Base nets whose value follows this one, in order."""
+        seen = {net}
+        pending = [net]
+        while pending and len(seen) < limit:
+            current = pending.pop()
+            for instance, bit in self.old.loads.get(current, []):
+                if instance == "=":
+                    outputs = [bit]
+                elif instance in self.cells and self.old.is_logic(instance, self.cell_outputs(instance)[0]):
+                    cell_name, pins = self.cells[instance]
+                    outputs = [other for pin in self.library[cell_name].outputs for other in pins.get(pin, [])]
+                else:
+                    continue
+                for other in outputs:
+                    if other not in seen:
+                        seen.add(other)
+                        pending.append(other)
+        return sorted(seen, key=lambda other: self.position.get(other, 0))
+
+    def cell_outputs(self, instance):
+        return self.library[self.cells[instance][0]].outputs
+
+    def search(self, care_on, care_off, cone):
+        """Nets, of the base first and then of the patched netlist, whose value
+        covers care_on and misses care_off, as (cost, kind, net, inverted)."""
+        full = self.graph.full
+        found = []
+        for net, value in self.values.items():
+            if net in cone or net in self.base.ports and self.base.ports[net] == "output":
+                continue
+            if value & care_on == care_on and not value & care_off:
+                found.append((0, "base", net, False))
+                break
+        for net, value in self.values.items():
+            if net in cone:
+                continue
+            inverse = full ^ value
+            if inverse & care_on == care_on and not inverse & care_off:
+                found.append((1, "base", net, True))
+                break
+        for net in self.new.driver:
+            value = self.graph.value(self.new.of(net))
+            if value & care_on == care_on and not value & care_off:
+                found.append((2, "patched", net, False))
+                break
+        return sorted(found)
+
+    def rectify_net(self, net, care_on, care_off, cone):
+        """Drive a base net anew so that it is 1 on care_on and 0 on care_off,
+        as the old value gated by one more net, or as one net alone."""
+        full = self.graph.full
+        old = self.values[net]
+        choices = []
+        if not care_on & ~old & full:
+            choices.append(("AND", care_on, care_off & old))
+        if not care_off & old:
+            choices.append(("OR", care_on & ~old & full, care_off))
+        best = None
+        for kind, on, off in choices:
+            for cost, side, other, inverted in self.search(on, off, cone):
+                option = (cost + 1, kind, side, other, inverted)
+                if best is None or option < best:
+                    best = option
+                break
+        for cost, side, other, inverted in self.search(care_on, care_off, cone):
+            option = (cost, "ONE", side, other, inverted)
+            if best is None or option < best:
+                best = option
+            break
+        if best is None:
+            return None
+        cost, kind, side, other, inverted = best
+        mark = self.begin()
+        self.forbidden = set(cone)
+        try:
+            source = self.implement(other) if side == "patched" else other
+        finally:
+            self.forbidden = set()
+        if source in cone:
+            self.undo(mark)
+            return None
+        value = self.graph.value(self.new.of(other)) if side == "patched" else self.values[other]
+        if inverted:
+            source = self.inverter(source)
+            value = full ^ value
+        self.journal = None
+        instance, bit, pin = self.old.driver[net]
+        kept = self.new_net()
+        self.edits.append(("connect", instance, bit, kept))
+        self.old.driver[kept] = (instance, bit, pin)
+        self.old.loads[kept] = []
+        self.released.add(kept)
+        if kind == "ONE":
+            self.cell(BUFFER, [("A", source), ("Y", net)])
+            self.sourced.add(source)
+            return value
+        self.cell(f"{kind}2x2_ASAP7_75t_L", [("A", kept), ("B", source), ("Y", net)])
+        self.sourced.update([kept, source])
+        self.old.loads[kept] = [("eco", "A")]
+        return old & value if kind == "AND" else old | value
+
+    # Both netlists run on the same random words. An endpoint whose words
+    # differ is fixed by driving a base net behind it anew: the net whose
+    # words, flipped where that helps some endpoint and hurts none, fix the
+    # most endpoints. Its new value is its old one gated by one more net, or
+    # one net alone, of the base first. Words that are rarely 1 or 0 pass
+    # only with a SAT proof, so a rare event is not taken for equality.
+    def rectify(self, points):
+        """Fix differing endpoints by driving a few base nets anew."""
+        full = self.graph.full
+        ordered = self.order()
+        self.position = {net: index for index, net in enumerate(ordered)}
+        self.cells = self.base.instances
+        self.values = {}
+        self.simulate(ordered, self.values)
+        self.reader = defaultdict(list)
+        wanted = {}
+        for index, (name, bit, current, net) in enumerate(points):
+            if current is None:
+                continue
+            self.reader[current].append(index)
+            wanted[index] = self.graph.value(self.new.of(net))
+
+        def differing():
+            return {index for index, (name, bit, current, net) in enumerate(points)
+                    if current is not None and self.values[current] != wanted[index]}
+
+        wrong = differing()
+        self.summary["endpoints that differ"] = len(wrong)
+        tried = set()
+        for _ in range(200):
+            if not wrong:
+                break
+            # nets behind the differing endpoints, near ones first, taken in
+            # turn from each endpoint so that every part of the change is seen
+            layers = []
+            for index in sorted(wrong):
+                level = [points[index][2]]
+                seen = set(level)
+                found = []
+                for depth in range(8):
+                    following = []
+                    for net in level:
+                        found.append(net)
+                        for source in self.inputs_of(net):
+                            if source not in seen and source in self.old.driver:
+                                seen.add(source)
+                                following.append(source)
+                    level = following
+                layers.append(found)
+            candidates = []
+            taken = set()
+            for step in range(max((len(found) for found in layers), default=0)):
+                for found in layers:
+                    if step < len(found) and found[step] not in taken:
+                        taken.add(found[step])
+                        candidates.append(found[step])
+                if len(candidates) > self.candidates:
+                    break
+            best = None
+            for net in candidates[:self.candidates]:
+                driver = self.old.driver.get(net)
+                if net in tried or driver is None or driver[0] == "=" or driver[0] not in self.base.instances \
+                        or not self.old.is_logic(driver[0], driver[2]) or net in self.base.ports:
+                    continue
+                cone = self.fanout(net)
+                trial = dict((other, self.values[other]) for other in cone)
+                trial[net] = full ^ self.values[net]
+                self.simulate(cone[1:], trial)
+                harmless, needed = full, 0
+                reached = []
+                for other in cone:
+                    for index in self.reader.get(other, []):
+                        keep_right = full ^ (self.values[other] ^ wanted[index])
+                        flip_right = full ^ (trial[other] ^ wanted[index])
+                        harmless &= full ^ (keep_right & ~flip_right)
+                        needed |= flip_right & ~keep_right
+                        reached.append((other, index))
+                flips = needed & harmless
+                if not flips:
+                    continue
+                trial = dict((other, self.values[other]) for other in cone)
+                trial[net] = self.values[net] ^ flips
+                self.simulate(cone[1:], trial)
+                fixed = sum(1 for other, index in reached
+                            if index in wrong and trial[other] == wanted[index])
+                if not fixed:
+                    continue
+                score = (fixed, -len(cone))
+                if best is None or score > best[0]:
+                    best = (score, net, cone, harmless, flips)
+            if best is None:
+                break
+            score, net, cone, harmless, flips = best
+            tried.add(net)
+            old = self.values[net]
+            target = old ^ flips
+            care = (full ^ harmless) | flips
+            care_on = target & care
+            care_off = (full ^ target) & care
+            value = self.rectify_net(net, care_on, care_off, set(cone))
+            if value is None:
+                continue
+            self.values[net] = value
+            self.simulate(cone[1:], self.values)
+            self.summary["nets driven anew"] += 1
+            wrong = differing()
+        return [points[index] for index in sorted(wrong)]
+
+    def current_output(self, instance, pin):
+        """The net on an output pin of a base gate, after the edits so far."""
+        for edit in reversed(self.edits):
+            if edit[0] == "connect" and edit[1] == instance and edit[2] == pin:
+                return edit[3]
+        return self.old.bits.get((instance, pin))
+
+
+# ----------------------------------------------------------------------------
+# Check of the edits
+# ----------------------------------------------------------------------------
+
+
+def apply_edits(base, library, edits):
+    """The base netlist with the edits made, for a second comparison."""
+    instances = {name: (cell, {pin: list(nets) for pin, nets in pins.items()})
+                 for name, (cell, pins) in base.instances.items()}
+
+    def set_pin(name, bit, net):
+        cell_name, pins = instances[name]
+        cell = library[cell_name]
+        match = re.match(r"^(\w+)\[(\d+)\]$", bit)
+        if match and match.group(1) in cell.buses and match.group(1) in pins:
+            nets = pins[match.group(1)]
+            nets[len(nets) - 1 - int(match.group(2))] = net
+        else:
+            pins[bit] = [net] if net is not None else []
+
+    for edit in edits:
+        kind = edit[0]
+        if kind == "cell":
+            instances[edit[1]] = (edit[2], {})
+        elif kind == "flop":
+            instances[edit[1]] = (edit[2], {})
+        elif kind == "connect":
+            set_pin(edit[1], edit[2], edit[3])
+        elif kind == "disconnect":
+            set_pin(edit[1], edit[2], None)
+        elif kind in ("remove", "unflop"):
+            instances.pop(edit[1], None)
+    edited = Netlist.__new__(Netlist)
+    edited.path = base.path + " (edited)"
+    edited.ports = base.ports
+    edited.instances = instances
+    edited.assigns = base.assigns
+    return edited
+
+
+def check_edits(patch, base, patched, library):
+    """Endpoints of the edited base that still differ from the patched netlist."""
+    edited = apply_edits(base, library, patch.edits)
+    view = View(edited, library, patch.functions, patch.graph, "edited")
+    new_sequential = {name for name in patched.instances if patch.sequential(patched, name)}
+    counts = defaultdict(int)
+    wrong = []
+    for name, bit, current, net in patch.endpoints(new_sequential, new_sequential):
+        if name == "port":
+            have = view.of(bit)
+        else:
+            have_net = view.bits.get((name, bit))
+            if have_net is None:
+                wrong.append((name, bit, "unconnected"))
+                continue
+            have = view.of(have_net)
+        wanted = patch.new.of(net)
+        if have == wanted:
+            counts["alike"] += 1
+        elif patch.graph.value(have) != patch.graph.value(wanted):
+            wrong.append((name, bit, "differs"))
+        else:
+            counts["restructured"] += 1
+    return wrong, counts
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--base", required=True, help="netlist written from the routed base")
+    parser.add_argument("--patched", required=True, help="netlist synthesized from the changed RTL")
+    parser.add_argument("--lib", action="append", required=True, help="Liberty file, once each")
+    parser.add_argument("--keep-port", action="append", default=[],
+                        help="output ports that the layout drives on its own (scan)")
+    parser.add_argument("--solver", help="SAT solver; the CNF and a proof path are appended")
+    parser.add_argument("--work", default=".", help="folder for the solver's files")
+    parser.add_argument("--edits", required=True)
+    parser.add_argument("--report")
+    arguments = parser.parse_args()
+
+    library = read_liberty(arguments.lib)
+
+    # SLVT and RVT cells do what the LVT cell of the same name does
+    for name in list(library):
+        if name.endswith("_ASAP7_75t_L"):
+            for suffix in ("_ASAP7_75t_SL", "_ASAP7_75t_R"):
+                library.setdefault(name[:-len("_ASAP7_75t_L")] + suffix, library[name])
+
+    base = Netlist(arguments.base)
+    patched = Netlist(arguments.patched)
+    if base.ports != patched.ports:
+        differ = sorted(set(base.ports.items()) ^ set(patched.ports.items()))
+        raise SystemExit(f"eco_edits: the ports differ, first {differ[:4]}; ports are frozen")
+
+    os.makedirs(arguments.work, exist_ok=True)
+    patch = Patch(base, patched, library, arguments.keep_port, arguments.solver, arguments.work)
+    changed = patch.run()
+    try:
+        wrong, counts = check_edits(patch, base, patched, library)
+    except ValueError as error:
+        wrong, counts = [("netlist", "-", str(error))], {}
+
+    with open(arguments.edits, "w") as stream:
+        for edit in patch.edits:
+            stream.write(" ".join(edit) + "\n")
+
+    lines = [f"{key:24s} {value}" for key, value in sorted(patch.summary.items())]
+    lines.extend(f"{'check ' + key:24s} {value}" for key, value in sorted(counts.items()))
+    lines.append(f"{'check differs':24s} {len(wrong)}")
+    lines.append("")
+    lines.extend(f"changed {name} {bit}" for name, bit, current, wanted in changed)
+    lines.extend(f"wrong {name} {bit} {why}" for name, bit, why in wrong)
+    text = "\n".join(lines) + "\n"
+    if arguments.report:
+        with open(arguments.report, "w") as stream:
+            stream.write(text)
+    sys.stdout.write(text)
+
+
+if __name__ == "__main__":
+    main()
