@@ -131,3 +131,45 @@ $(BUILD)/equiv/pass: $(PLACED_DEF) $(SYNTH_DIR)/synth.sha
 	    "log_file: eqcheck.log" > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml
 	touch $@
+
+# ----------------------------------------------------------------------------
+# ECO layout
+# ----------------------------------------------------------------------------
+
+# Netlist of the routed base, the edits that carry the resynthesized change
+# into it, then the edits placed and routed on it and the flow's last steps.
+# The edits prove internal nets equal with the checker's SAT solver.
+ECO_STEPS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_LAYOUT_DIR) FLOW_VARIANT=eco \
+            OPENROAD_EXE=$(LAYOUT_TOOL) LAYOUT_STAGE=final
+ECO_WORK  = $(ECO_LAYOUT_DIR)/work
+
+$(ECO_GDS): $(BUILD)/eco/synth/$(DESIGN).v $(ECO_BASE) $(ECO_SCRIPTS)
+	rm -rf $(ECO_LAYOUT_DIR) && mkdir -p $(ECO_WORK)
+	ECO_BASE=$(ECO_BASE) ECO_BASE_NETLIST=$(ECO_WORK)/base.v \
+	    $(ECO_STEPS) run RUN_SCRIPT=$(CURDIR)/flow/eco/netlist.tcl RUN_LOG_NAME_STEM=eco_netlist \
+	    > $(ECO_WORK)/netlist.log 2>&1 || { tail -20 $(ECO_WORK)/netlist.log; exit 1; }
+	python3 $(CURDIR)/scripts/eco_edits.py --base $(ECO_WORK)/base.v --patched $(BUILD)/eco/synth/$(DESIGN).v \
+	    $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --keep-port 'scan_out*' \
+	    --solver '$(EQUIV_TOOL) sat' --work $(ECO_WORK)/proofs \
+	    --edits $(ECO_WORK)/edits.txt --report $(ECO_WORK)/edits.rpt | sed -n '1,/^$$/p'
+	ECO_BASE=$(ECO_BASE) ECO_SDC=$(dir $(ECO_BASE))6_final.sdc ECO_EDITS=$(ECO_WORK)/edits.txt \
+	    ECO_CHAINS=$(dir $(ECO_BASE))4_scan_chains.txt \
+	    $(ECO_STEPS) run RUN_SCRIPT=$(CURDIR)/flow/eco/apply.tcl RUN_LOG_NAME_STEM=eco_apply \
+	    > $(ECO_WORK)/apply.log 2>&1 || { tail -20 $(ECO_WORK)/apply.log; exit 1; }
+	grep -E 'FLW-007[5-9]|worst slack|violations are left' $(ECO_WORK)/apply.log
+	$(ECO_STEPS) do-6_final.sdc do-6_report do-gds > $(ECO_WORK)/final.log 2>&1 \
+	    || { tail -20 $(ECO_WORK)/final.log; exit 1; }
+	test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.v && test -s $@
+
+# Slack of the PTT and L1 hit paths, on the base and on the ECO layout.
+eco-paths:
+	for layout in base eco; do \
+	    case $$layout in base) dir=$(dir $(ECO_BASE)) ;; eco) dir=$(ECO_RESULTS)/ ;; esac; \
+	    PATHS_DB=$${dir}6_final.odb PATHS_SDC=$${dir}6_final.sdc PATHS_SPEF=$${dir}6_final.spef \
+	    PATHS_REPORT=$(ECO_LAYOUT_DIR)/paths_$$layout.txt \
+	    $(ECO_STEPS) run RUN_SCRIPT=$(CURDIR)/flow/eco/paths.tcl RUN_LOG_NAME_STEM=eco_paths_$$layout \
+	        > $(ECO_LAYOUT_DIR)/paths_$$layout.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/paths_$$layout.log; exit 1; }; \
+	    echo "== $$layout"; cat $(ECO_LAYOUT_DIR)/paths_$$layout.txt; \
+	done
+
