@@ -189,13 +189,22 @@ CI_ECO_CHECKS  = lock,design,bench
 
 .PHONY: ci ci-signoff ci-signoff-eco ci-early
 
+# The ECO revision's checks run beside the others, since its bench build is
+# long and shares nothing with them; their log follows at the end.
+CI_STEPS      = ci-signoff place check-floorplan equiv ci-early
+CI_BACKGROUND = ci-signoff-eco
+
 ci:
-	@passed=0; failed=0; \
-	for step in ci-signoff ci-signoff-eco place check-floorplan equiv ci-early; do \
+	@mkdir -p $(BUILD); passed=0; failed=0; \
+	$(MAKE) --no-print-directory $(CI_BACKGROUND) > $(BUILD)/ci-background.log 2>&1 & background=$$!; \
+	for step in $(CI_STEPS); do \
 	    echo "==== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "==== $$step FAILED"; fi; \
 	done; \
+	echo "==== $(CI_BACKGROUND)"; \
+	if wait $$background; then passed=$$((passed + 1)); cat $(BUILD)/ci-background.log; \
+	else failed=$$((failed + 1)); cat $(BUILD)/ci-background.log; echo "==== $(CI_BACKGROUND) FAILED"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
