@@ -84,8 +84,10 @@ C3    A reset of five clk cycles between two pclk edges     medium    The export
 ====  ====================================================  ========  ===================================================  ===============================
 
 C1 and part (b) of R4 concern the dirty-state update, which only the ECO revision builds (interface,
-section 12). The runs named for them check the base revision, where the update is absent, and the
-run list of the ECO revision (eco/design.json) does not yet name a run for them.
+section 12). The runs named for them check the base revision, where the update is absent. In the ECO
+revision's bench (eco/tb.patch, runs of eco/design.json), eco_on stores to a clean read-only page
+and requires a hit (C1), and eco_l2 requires that the dirty refill of a page held clean by the L2
+keeps one way (R4, part b).
 
 3 Findings after the RTL freeze
 ===============================

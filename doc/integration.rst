@@ -21,8 +21,8 @@ Item                    Value
 ======================  ==============================================================
 Outline                 192.780 um x 148.770 um, origin at the south-west corner
 Signal routing          M2 to M7, with M8 and M9 kept for the power grid
-Supply pins             VDD and VSS, nine M9 straps each (section 7)
-Signal ports            1,166 in the routed base revision (section 6)
+Supply pins             VDD and VSS, 18 M9 straps each (section 7)
+Signal ports            1,183 in the routed base revision (section 6)
 Clocks                  clk at 1.176 ns, pclk at 10 ns, asynchronous to each other
 Modes                   ``func`` and ``shift`` (scan shift at 10 ns)
 Corners                 slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C)
@@ -121,9 +121,9 @@ pins     every DEF port once on an edge, orders along each edge from 1 without g
 
 The script also compares the ports of the top-level RTL with the layout and prints a note where
 they differ, without failing, because the views must follow the layout they were made from. On
-the base revision every check passed, with the note that ls_fill_asid[15:0] and walk_idle are in
-the RTL and not yet in the layout. Two clean builds took 60 s and 87 s, most of it in the two
-timing models and the check. The runs, their step times and a failing case are recorded in
+the base revision of run signoff-base every check passed, and the RTL and the layout have the same
+1,183 ports. A clean build takes about 50 s to 90 s, most of it in the two timing models and the
+check. The runs, their step times and a failing case are recorded in
 runs/views-base.rst.
 
 3 Clocks
@@ -153,9 +153,9 @@ clk      169.0 to 212.8          116.6 to 145.9
 pclk     45.0 to 49.6            31.1 to 34.9
 =======  ======================  ======================
 
-The models give clk a minimum period of 1,034 ps at the slow corner, 142 ps under the period. Run
-signoff-l1-24 measured 206 ps of latency and 17 ps of skew at sign-off (runs/signoff-l1-24.rst),
-and 231 ps of insertion delay at the slow corner over all registers and macro clock pins
+The models give clk a minimum period of 1,001 ps at the slow corner, 175 ps under the period. Run
+signoff-base measured 208 ps of latency and 23 ps of skew at sign-off (runs/signoff-base.rst),
+and 235 ps of insertion delay at the slow corner over all registers and macro clock pins
 (doc/plan.rst, section 9). The parent's tree must deliver clk to the port early enough for the
 port budgets of section 5, which count from the mean arrival at the block's registers.
 
@@ -188,8 +188,7 @@ that the reset check runs (scripts/README.rst, section 2).
 walk_rsp_ready and inv_ready also stay low until step 4. APB transfers end with apb_pslverr while
 rst_n is asserted and until the clk domain has seen the APB handshake at rest after it. After
 every rst_n the block sends no walk request until it has sampled walk_idle at 1, so the walker must
-drive walk_idle from its own reset on. walk_idle is in the RTL and not yet in the routed base
-revision.
+drive walk_idle from its own reset on.
 
 5 Port timing
 =============
@@ -205,8 +204,8 @@ budgets of the functional mode are given in the following table, with every mini
 =================================  =====  =======  ============  ============
 Interface                          Ports  Clock    Input (ps)    Output (ps)
 =================================  =====  =======  ============  ============
-east, load/store (``ls*``)         364    clk      470           530
-west, walker (``walk_*``)          626    clk      640           640
+east, load/store (``ls*``)         380    clk      470           530
+west, walker (``walk_*``)          627    clk      640           640
 south, maintenance (``inv_*``)     58     clk      590           590
 south, APB (``apb_*``)             81     pclk     5,000         5,000
 scan_en, scan_in/out[14:0]         31     clk      590           590
@@ -228,21 +227,21 @@ slow corner and hold at the fast corner. The figures come from the port timing r
 ============================  =========  ===============  ==============
 Interface                     Direction  Setup, slow      Hold, fast
 ============================  =========  ===============  ==============
-east                          input      226.2 ps         14.9 ps
-east                          output     218.4 ps         30.3 ps
-west                          input      267.1 ps         17.4 ps
-west                          output     253.4 ps         51.4 ps
-maintenance                   input      169.9 ps         14.7 ps
-maintenance                   output     342.0 ps         44.9 ps
-APB                           input      4,581.2 ps       14.9 ps
-APB                           output     4,756.9 ps       45.7 ps
-scan                          input      317.3 ps         19.1 ps
-scan                          output     277.6 ps         48.3 ps
-rst_n, presetn                input      898.6 ps         no check
+east                          input      245.2 ps         14.1 ps
+east                          output     209.3 ps         31.7 ps
+west                          input      250.0 ps         15.6 ps
+west                          output     255.6 ps         42.9 ps
+maintenance                   input      176.0 ps         9.3 ps
+maintenance                   output     339.1 ps         33.1 ps
+APB                           input      4,546.2 ps       13.7 ps
+APB                           output     4,713.9 ps       47.3 ps
+scan                          input      274.5 ps         15.7 ps
+scan                          output     351.2 ps         24.3 ps
+rst_n, presetn                input      882.8 ps         no check
 ============================  =========  ===============  ==============
 
 Every output is driven by a flip-flop, and no input reaches an output through logic alone. The
-sign-off of run signoff-l1-24 met setup by 151 ps and hold by 11.7 ps over the whole block.
+sign-off of run signoff-base met setup by 179 ps and hold by 10.2 ps over the whole block.
 
 6 Pin order
 ===========
@@ -265,20 +264,20 @@ The edges of the routed base revision are summarized in the following table. Pin
 =======  =====  =======  ====================  ==================================================
 Edge     Pins   Layers   Span (um)             Ports
 =======  =====  =======  ====================  ==================================================
-south    176    M5       x 1.212 to 39.996     clk, pclk, rst_n, presetn, scan_en, scan_in,
+south    176    M5       x 1.212 to 51.324     clk, pclk, rst_n, presetn, scan_en, scan_in,
                                                scan_out, inv_*, apb_*
-east     364    M4, M6   y 35.152 to 113.616   ls0_*, ls1_*, ls_fill_*
+east     380    M4, M6   y 35.152 to 113.616   ls0_*, ls1_*, ls_fill_*
 north    0
-west     626    M4, M6   y 0.732 to 147.996    walk_*
+west     627    M4, M6   y 0.732 to 147.996    walk_*
 =======  =====  =======  ====================  ==================================================
 
-clk sits at the south-west corner (x 1.212 um). The scan ports lie between x 3.3 and 20.7 um, with
-apb_paddr[1:0] and apb_penable beside them at x 3.0 to 3.2 um. The APB and maintenance ports,
-rst_n, pclk and presetn follow from x 21.6 to 40.0 um. walk_rsp_line spans the whole west edge,
-and the other walker ports lie between y 58.6 and 98.1 um. The pins of each bus are interleaved
-with other buses, as the pin placer chose, so the parent takes the order from the file and not
-from the bus index. The next layout adds ls_fill_asid[15:0] on the east edge and walk_idle on the
-west edge, and the pin order changes with it.
+clk sits at the south-west corner (x 1.212 um). The scan, APB and reset ports and pclk lie between
+x 3.0 and 28.2 um, west of the first channel of the data row, and the maintenance ports between
+x 37.3 and 51.3 um, between the first and the second channel. walk_rsp_line spans the whole west
+edge, and the other walker ports lie between y 54.1 and 103.1 um, with walk_idle at y 93.4 um.
+ls_fill_asid lies on the east edge between y 64.8 and 96.0 um. The pins of each bus are
+interleaved with other buses, as the pin placer chose, so the parent takes the order from the file
+and not from the bus index.
 
 7 Supply boundary
 =================
@@ -289,15 +288,14 @@ from y 1.071 to 147.699 um.
 =====  ======  =====  =========  ==================================================
 Net    Layer   Count  Width      Centres (x, um)
 =====  ======  =====  =========  ==================================================
-VSS    M9      9      1.6 um     3.08, then every 21.6 um to 175.88
-VDD    M9      9      1.6 um     5.68, then every 21.6 um to 178.48
+VSS    M9      18     1.6 um     3.08, then every 10.8 um to 186.68
+VDD    M9      18     1.6 um     5.68, then every 10.8 um to 189.28
 =====  ======  =====  =========  ==================================================
 
 The parent lands on every M9 strap and owns the drop above them. The block's own share of the
-static drop is 3% of 0.7 V (21 mV) on each rail, measured from the M9 straps. The drop analysis of
-run signoff-l1-24 gave 10.5% on VDD and 13.5% on VSS, which is an open item of sign-off
-(signoff/pending). Later figures are in runs/. The parent's share above the straps has not been
-measured.
+static drop is 3% of 0.7 V (21 mV) on each rail, measured from the M9 straps. The sign-off of run
+signoff-base gave 0.98% on VDD and 1.06% on VSS, fed over every strap, with the macro powers of the
+plan, section 10.2. The parent's share above the straps has not been measured.
 
 The abstract obstructs the block's own metal on M1 to M7, M8 in seven bands of 4.2 um across the
 die width and M9 over the nine pairs of straps. Signals of the parent can cross the block on M8
@@ -358,15 +356,16 @@ The figures in the following table rest on these views and are estimates.
 =============================================  ============================================
 Figure                                         Value
 =============================================  ============================================
-hold into the macros, fast                     12.3 ps, PTT register file write data
-setup into the macros, slow                    170.1 ps
-setup from the macros, slow                    296.7 ps
-clk insertion delay over registers and macros  231 ps at slow (doc/plan.rst, section 9)
-minimum period of clk in the timing models     1,034 ps at slow
+hold into the macros, fast                     17.7 ps, PTT register file write data
+setup into the macros, slow                    175.4 ps
+setup from the macros, slow                    334.6 ps
+clk insertion delay over registers and macros  235 ps at slow (run signoff-base)
+minimum period of clk in the timing models     1,001 ps at slow
 static drop (section 7)                        macro power from the kit's placeholder views
 =============================================  ============================================
 
-Hold into the PTT register files is 12.3 ps at the fast corner, near the block's worst hold at
-sign-off (11.7 ps), so the block's hold margin rests on a typical view. The port arcs of the
-models do not. In both corners none of the 885 endpoints of input paths and none of the 241
-startpoints of output paths is a macro pin.
+Hold into the PTT register files is 17.7 ps at the fast corner, near the block's worst hold at
+sign-off (10.2 ps), so the block's hold margin rests on a typical view. The port arcs of the
+models do not. In both corners none of the 886 endpoints of input paths and none of the 257
+startpoints of output paths is a macro pin. These figures come from the views of run
+signoff-base's layout (runs/views-base.rst, section 6).

@@ -95,3 +95,19 @@ yet, so ``make views-eco`` was only run to see it stop on the missing
 database::
 
     views: /work/main/build/eco/layout/results/asap7/parsley_dtlb/base/6_final.odb is missing or empty
+
+6 Second run
+============
+
+``make views`` was run again on the layout that ``make final`` built in the working checkout, whose
+routed picture equals that of run signoff-base (commit 74b3860), with the two new ports and the grid of run ir-grid. It
+took 50 s, and every check passed::
+
+    PASS lef            SIZE 192.780 x 148.770 um, 1183 signal pins, supplies VDD 18 on M9, VSS 18 on M9
+    PASS liberty        slow: OpenSTA reads it, 1183 pins, clocks clk, pclk, 0.63 V, median clock-to-output 370.2 ps, clk tree 164.3 to 214.7 ps, pclk tree 45.9 to 51.0 ps
+    PASS liberty        fast: OpenSTA reads it, 1183 pins, clocks clk, pclk, 0.77 V, median clock-to-output 222.4 ps, clk tree 112.2 to 144.0 ps, pclk tree 31.0 to 35.0 ps
+    PASS pins           1183 signal pins and 36 supply straps (south 176, east 380, west 627, area 36)
+    check_views: PASS /work/main/build/views/base: 11 passed, 0 failed
+
+The ECO revision's views were not made, because its layout does not meet its limits (README).
+

@@ -28,8 +28,18 @@ Closed since the last release of the figures:
 
 Open:
 
-- The ECO revision (hardware dirty-state update, CTRL bit 3) exists as RTL and bench patches in
-  `eco/`, which `make eco-src` applies to a copy. Its layout ECO and its sign-off are not done.
+- The ECO revision (hardware dirty-state update, CTRL bit 3, level `parsley_dtlb_eco`) is not signed
+  off, and release 1.0 is not made. Its RTL and bench stand as patches in `eco/`, which
+  `make eco-src` applies to a copy. The ECO RTL passes all twelve runs of its bench, five of them
+  with the ECO cases (`signoff --only lock,design,bench` of `signoff/parsley_dtlb_eco.toml`, which CI
+  runs), and the mutation check on it catches 29 of 30, mutant 28 among them
+  ([tb/README.rst](tb/README.rst), section 8). It synthesizes with 7 more registers. The layout
+  stage `make eco` runs, but in its last trial in the working checkout (not recorded in runs/) its
+  netlist edits carried 2,052 cells into the routed base (1,127 removed) against the limit of 150,
+  and the result missed setup by 1.27 ns. So `make signoff`, which now also runs `eco`, the ECO sign-off and
+  the views of both revisions, fails those steps, and the ECO's whole sign-off and views have not
+  been run. The base revision's views are built by `make views`
+  ([runs/views-base.rst](runs/views-base.rst)).
 - Global routing ends with 5 tracks of overflow on single edges after the fixes of
   [runs/ir-grid.rst](runs/ir-grid.rst), section 3; detailed routing clears them.
 - Mutants 28, 92 and 105 survive, with reasons in [tb/README.rst](tb/README.rst), section 7.
@@ -67,9 +77,10 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the flow through global
-placement, the floorplan check, the equivalence check of the placed netlist against the RTL, and the
-early sign-off on the placed DEF, and ends with a count of passed and failed steps.
+It runs the sign-off command's lock, design, bench and mutant checks, the ECO configuration's lock,
+design and bench checks beside them, the flow through global placement, the floorplan check, the
+equivalence check of the placed netlist against the RTL, and the early sign-off on the placed DEF,
+and ends with a count of passed and failed steps.
 
 Other targets: `make synth`, `make eco-synth` (the ECO revision, from the sources that
 `make eco-src` patches into `build/eco/src/`), `make floorplan`, `make place`, `make check-floorplan`, `make equiv`,
