@@ -44,6 +44,7 @@ signoff-l1-24, pass 6  whole sign-off    +151.0    0.0       +11.7     3 tracks 
 make signoff, clean    whole sign-off    +151.0    0.0       +11.7     3 tracks on 3 edges        0        8,219
 ir-grid                power, ir, slack  +179.1    0.0       +10.2     5 tracks on 5 edges        0        not taken
 signoff-base, clean    whole sign-off    +179.1    0.0       +10.2     5 tracks on 5 edges        0        8,213
+eco                    ECO route         +30.5     0.0       +10.0     not taken                  518      not taken
 =====================  ================  ========  ========  ========  =========================  =======  ===========
 
 The trial run fp-l1-32-trial stood on the plan's outline of 191.214 um x
@@ -114,6 +115,9 @@ Each run that decided something has a record of its own:
   Its picture is in ``route-l1-24/``.
 * ``views-base.rst`` makes and checks the hand-off views of the routed base
   revision.
+* ``eco.rst`` carries the ECO revision into the routed base by netlist edits
+  (``make eco``). Its timing is sign-off's on extracted wires, and the run
+  does not carry the change (its equivalence check fails).
 
 4 Reproduction
 ==============

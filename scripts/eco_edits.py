@@ -3,7 +3,23 @@
 # eco_edits.py   Netlist edits that carry a resynthesized change into layout
 # ----------------------------------------------------------------------------
 
-"""Compare the routed base netlist with a resynthesized one and write edits."""
+"""Compare the routed base netlist with a resynthesized one and write edits.
+
+Method 'roots' (the default): the new registers are held at 0 in a copy of
+the resynthesized netlist, and each of its nets that then carries what a base
+net carries, but reads a new register, is a root of the change. The base net
+is driven anew by a copy of the root, made where possible of the base net and
+one or two cells (the root's cofactors), so that the base logic behind it
+stays. Endpoints that a proof names as still differing (--rewire, written by
+the checker's report) are rewired to copies of their resynthesized logic.
+The edits are only as good as the proof of the edited netlist
+(--edited-netlist), which the make rule runs after each round.
+
+Method 'rectify': endpoints that differ on random words are fixed by driving
+a few base nets anew; it takes rare words for equal and is kept for
+comparison only.
+
+ECO_DEBUG=1 in the environment prints why a root was not made of cofactors."""
 
 import argparse
 import fnmatch
@@ -20,6 +36,11 @@ from collections import defaultdict
 # ----------------------------------------------------------------------------
 # Liberty
 # ----------------------------------------------------------------------------
+
+
+def progress(text):
+    sys.stderr.write(f"eco_edits: {text}\n")
+    sys.stderr.flush()
 
 
 def open_text(path):
@@ -488,12 +509,21 @@ class Graph:
         generator = random.Random(seed)
         chunk = self.width // 8
         value = 0
-        for index, (depth, high) in enumerate([(1, 0), (1, 1), (2, 0), (2, 1), (4, 0), (4, 1), (6, 0), (6, 1)]):
+        # Two chunks hold every leaf near one common word, so that compares
+        # of registers against macro outputs match and rare hits happen.
+        common = random.Random(1).getrandbits(chunk)
+        for index, (depth, high) in enumerate([(1, 0), (1, 1), (2, 0), (4, 0), (4, 1), (6, 0), (0, 6), (0, 4)]):
             word = (1 << chunk) - 1
-            for _ in range(depth):
-                word &= generator.getrandbits(chunk)
-            if high:
-                word ^= (1 << chunk) - 1
+            if depth == 0:
+                noise = word
+                for _ in range(high):
+                    noise &= generator.getrandbits(chunk)
+                word = common ^ noise
+            else:
+                for _ in range(depth):
+                    word &= generator.getrandbits(chunk)
+                if high:
+                    word ^= (1 << chunk) - 1
             value |= word << (index * chunk)
         return value
 
@@ -618,7 +648,7 @@ class Prover:
     shows a value rarely (fewer than 1 in 64 patterns), a SAT solver must
     also prove them equal on their cones down to a fixed depth."""
 
-    def __init__(self, graph, command, folder, depth=10):
+    def __init__(self, graph, command, folder, depth=200):
         self.graph = graph
         self.command = shlex.split(command) if command else None
         self.folder = folder
@@ -658,18 +688,37 @@ class Prover:
             stack.pop()
         return self.reading[node]
 
+    def prove_equal(self, first, second):
+        """Equality by a SAT proof over whole cones, where the words agree."""
+        if first == second:
+            return True
+        if self.graph.value(first) != self.graph.value(second):
+            return False
+        if self.command is None:
+            raise ValueError("a proof needs the SAT solver")
+        key = (min(first, second), max(first, second))
+        if key not in self.results:
+            self.calls += 1
+            path = os.path.join(self.folder, "miter.cnf")
+            with open(path, "w") as stream:
+                stream.write(self.graph.cnf(first, second, 100000))
+            run = subprocess.run(self.command + [path, path + ".proof"], capture_output=True, text=True)
+            if run.returncode not in (10, 20):
+                raise ValueError(f"solver exit {run.returncode}: {run.stdout[-200:]} {run.stderr[-200:]}")
+            self.results[key] = run.returncode == 20
+            self.proved += self.results[key]
+        return self.results[key]
+
     def equal(self, first, second):
         if first == second:
             return True
         value = self.graph.value(first)
         if value != self.graph.value(second) or self.reads_new(first) != self.reads_new(second):
             return False
-        ones = bin(value).count("1")
-        rare = self.graph.width // 64
-        if rare <= ones <= self.graph.width - rare:
-            return True
         if self.command is None:
-            return False
+            ones = bin(value).count("1")
+            rare = self.graph.width // 64
+            return rare <= ones <= self.graph.width - rare
         key = (min(first, second), max(first, second))
         if key not in self.results:
             self.calls += 1
@@ -810,7 +859,8 @@ class Netlist:
 class View:
     """Drivers, loads and the literal of every net of one netlist."""
 
-    def __init__(self, netlist, library, functions, graph, side):
+    def __init__(self, netlist, library, functions, graph, side, held=None):
+        self.held = held or {}
         self.netlist = netlist
         self.library = library
         self.functions = functions
@@ -886,7 +936,8 @@ class View:
                     stack.append(bit)
                 continue
             if not self.is_logic(instance, pin):
-                self.memo[current] = self.graph.leaf("register", instance, bit)
+                held = self.held.get((instance, bit))
+                self.memo[current] = held if held is not None else self.graph.leaf("register", instance, bit)
                 stack.pop()
                 continue
             cell_name, pins = self.netlist.instances[instance]
@@ -917,6 +968,7 @@ SCAN_TWIN = {
 }
 
 INVERTER = "INVx1_ASAP7_75t_L"
+SCAN_INPUTS = ("SI", "SE")
 BUFFER = "BUFx2_ASAP7_75t_L"
 
 
@@ -950,6 +1002,7 @@ class Patch:
         self.graph = Graph(2048)
         self.functions = {}
         self.old = View(base, library, self.functions, self.graph, "base")
+        self.original = self.old
         self.new = View(patched, library, self.functions, self.graph, "patched")
         self.prover = Prover(self.graph, solver, folder)
         self.edits = []
@@ -965,6 +1018,12 @@ class Patch:
         self.journal = None
         self.forbidden = set()
         self.candidates = 600
+        self.method = "roots"
+        self.rounds = 2
+        self.rectify_left = False
+        self.rewire = set()
+        self.substituted = []
+        self.summary_roots = []
 
     def fresh(self, prefix):
         self.counter += 1
@@ -979,8 +1038,12 @@ class Patch:
     # ------------------------------------------------------------------------
 
     def offer(self, literal, net):
+        # A port's own net is taken only where no buffer copies it, so that
+        # new logic reads an input behind its port buffer.
         if literal in self.index:
-            return
+            present = self.index[literal]
+            if self.base.ports.get(present) != "input" or net in self.base.ports:
+                return
         self.index[literal] = net
         if literal >> 1:
             self.by_value[self.graph.value(literal)].append(literal)
@@ -1190,13 +1253,61 @@ class Patch:
         for net in self.order():
             self.offer(self.old.of(net), net)
         points = self.endpoints(new_sequential, old_sequential)
-        left = self.rectify(points)
+        if self.method == "roots" and not self.rectify_left:
+            self.roots(points, added_registers)
+            edited = apply_edits(self.base, self.library, self.edits)
+            view = View(edited, self.library, self.functions, self.graph, "edited")
+            # Endpoints that the proof of the edits named as differing are
+            # rewired to copies of their patched logic.
+            # A register of an array that differs brings its siblings, which
+            # the checker names one at a time otherwise.
+            arrays = {(re.sub(r"\[\d+\]", "[]", name), bit) for name, bit in self.rewire if name != "port"}
+            left = []
+            for point in points:
+                name, bit, current, net = point
+                if current is None:
+                    continue
+                if (name, bit) in self.rewire or (re.sub(r"\[\d+\]", "[]", name), bit) in arrays:
+                    have_net = bit if name == "port" else view.bits.get((name, bit))
+                    left.append((name, bit, have_net, net))
+            progress(f"{len(left)} endpoints named by the proof, rewired")
+            # the rewiring reads the edited netlist, every net indexed by what
+            # it carries there, since nets behind the roots carry new values
+            self.base = edited
+            self.old = view
+            self.index = {}
+            self.by_value = defaultdict(list)
+            for net in self.order():
+                self.offer(self.old.of(net), net)
+        elif self.method == "roots":
+            self.roots(points, added_registers)
+            # what the roots leave is rectified on the edited netlist, with
+            # every net indexed by what it carries there
+            edited = apply_edits(self.base, self.library, self.edits)
+            self.base = edited
+            self.old = View(edited, self.library, self.functions, self.graph, "edited")
+            self.index = {}
+            self.by_value = defaultdict(list)
+            for net in self.order():
+                self.offer(self.old.of(net), net)
+            points = self.endpoints(new_sequential, old_sequential)
+            left = self.rectify(points)
+            progress(f"rectified: {len(left)} endpoints left")
+        else:
+            left = self.rectify(points)
         left += [point for point in points if point[2] is None]
         self.summary["endpoints rewired"] = len(left)
         changed = left
 
+        self.endpoint_cost = []
         for name, bit, current, net in changed:
-            source = self.implement(net)
+            before = len(self.added)
+            source = None
+            if self.method == "roots" and current is not None:
+                source = self.shannon(net)
+            if source is None:
+                source = self.implement(net)
+            self.endpoint_cost.append((name, bit, len(self.added) - before))
             if source == current:
                 continue
             self.sourced.add(source)
@@ -1213,6 +1324,7 @@ class Patch:
                 self.released.add(current)
 
         # gates that now drive nothing
+        added_names = set(self.added)
         removed = []
         gone = set()
         pending = list(self.released)
@@ -1231,7 +1343,7 @@ class Patch:
             if driver is None or driver[0] == "=" or driver[0] in gone or driver[0] not in self.base.instances:
                 continue
             instance = driver[0]
-            if not self.old.is_logic(instance, driver[2]):
+            if instance in added_names or not self.old.is_logic(instance, driver[2]):
                 continue
             cell_name, pins = self.base.instances[instance]
             cell = self.library[cell_name]
@@ -1413,7 +1525,6 @@ class Patch:
             return value
         self.cell(f"{kind}2x2_ASAP7_75t_L", [("A", kept), ("B", source), ("Y", net)])
         self.sourced.update([kept, source])
-        self.old.loads[kept] = [("eco", "A")]
         return old & value if kind == "AND" else old | value
 
     # Both netlists run on the same random words. An endpoint whose words
@@ -1524,6 +1635,466 @@ class Patch:
             wrong = differing()
         return [points[index] for index in sorted(wrong)]
 
+    # ------------------------------------------------------------------------
+    # Substitution at the roots of the change
+    # ------------------------------------------------------------------------
+
+    def leaves(self, literal, limit=20000):
+        """Names of the registers, macros and ports that a literal reads."""
+        names = set()
+        stack = [literal >> 1]
+        seen = set()
+        while stack and len(seen) < limit:
+            node = stack.pop()
+            if node in seen:
+                continue
+            seen.add(node)
+            key = self.graph.keys[node]
+            if key[0] == "and":
+                stack.extend(operand >> 1 for operand in key[1])
+            elif key[0] == "xor":
+                stack.extend(key[1])
+            elif key[0] == "block":
+                stack.extend(operand >> 1 for operand in key[3])
+            elif key[0] == "register":
+                names.add(re.sub(r"\[\d+\]|\$_\w+", "", key[1]))
+            elif key[0] == "port":
+                names.add(re.sub(r"\[\d+\]", "", key[1]))
+        return sorted(names)
+
+    def patched_inputs(self, net):
+        driver = self.new.driver.get(net)
+        if driver is None:
+            return []
+        if driver[0] == "=":
+            return [driver[1]]
+        if not self.new.is_logic(driver[0], driver[2]):
+            return []
+        cell_name, pins = self.patched.instances[driver[0]]
+        function = self.new.function(cell_name, driver[2])
+        return [pins[pin][0] for pin in function.pins if pins.get(pin)]
+
+    def patched_order(self):
+        done = set()
+        ordered = []
+        for start in self.new.driver:
+            if start in done:
+                continue
+            stack = [(start, False)]
+            while stack:
+                net, expanded = stack.pop()
+                if net in done:
+                    continue
+                if expanded:
+                    done.add(net)
+                    ordered.append(net)
+                    continue
+                stack.append((net, True))
+                for source in self.patched_inputs(net):
+                    if source not in done:
+                        stack.append((source, False))
+        return ordered
+
+    def follower(self, net):
+        """The net that a buffer or an inverter on this base net reads, else None."""
+        driver = self.old.driver.get(net)
+        if driver is None or driver[0] == "=" or not self.old.is_logic(driver[0], driver[2]):
+            return None
+        cell_name, pins = self.base.instances[driver[0]]
+        function = self.old.function(cell_name, driver[2])
+        if function.kind in ("buffer", "inverter") and pins.get(function.pins[0]):
+            return pins[function.pins[0]][0]
+        return None
+
+    def carriers(self, literal, by_literal):
+        """Base nets that carry the literal or its inverse, as (net, inverted),
+        leaving out copies made by buffers and inverters of another one."""
+        found = {}
+        for candidate, inverted in ((literal, False), (negate(literal), True)):
+            for net in by_literal.get(candidate, []):
+                found[net] = inverted
+            value = self.graph.value(candidate)
+            if value in (0, self.graph.full):
+                continue
+            for other in self.by_value.get(value, [])[:16]:
+                if other == candidate or other not in by_literal:
+                    continue
+                if self.prover.equal(other, candidate):
+                    for net in by_literal[other]:
+                        found[net] = inverted
+        result = []
+        for net, inverted in sorted(found.items()):
+            source = self.follower(net)
+            if source is not None and source in found:
+                continue
+            if net in self.base.ports:
+                continue
+            result.append((net, inverted))
+        return result
+
+    def agrees(self, have, wanted, original):
+        """An endpoint that carries what the patched netlist wants: by its
+        words, and by a proof where the change or the edits reach it."""
+        if have == wanted:
+            return True
+        if self.graph.value(have) != self.graph.value(wanted):
+            return False
+        if have == original and not self.prover.reads_new(wanted):
+            return True
+        return self.prover.prove_equal(have, wanted)
+
+    def original_at(self, name, bit):
+        net = bit if name == "port" else self.original.bits.get((name, bit))
+        return self.original.of(net) if net is not None else None
+
+    def new_support(self, literal):
+        """The new registers, as (name, pin), that a literal reads."""
+        found = set()
+        stack = [literal >> 1]
+        seen = set()
+        while stack:
+            node = stack.pop()
+            if node in seen:
+                continue
+            seen.add(node)
+            key = self.graph.keys[node]
+            if key[0] == "and":
+                stack.extend(operand >> 1 for operand in key[1])
+            elif key[0] == "xor":
+                stack.extend(key[1])
+            elif key[0] == "block":
+                stack.extend(operand >> 1 for operand in key[3])
+            elif key[0] == "register" and (key[1], key[2]) in self.held:
+                found.add((key[1], key[2]))
+        return found
+
+    def carrier_of(self, literal):
+        """A net of the edited base that carries the literal, made with an
+        inverter where only its inverse is there, else None."""
+        if literal in (TRUE, FALSE):
+            return self.constant(literal)
+        found = self.lookup(literal)
+        if found is not None:
+            return found
+        inverse = self.lookup(negate(literal))
+        if inverse is None:
+            return None
+        net = self.inverter(inverse)
+        self.offer(literal, net)
+        return net
+
+    def gate(self, master, inputs):
+        net = self.new_net()
+        self.cell(master, list(inputs) + [("Y", net)])
+        self.sourced.update(source for pin, source in inputs)
+        return net
+
+    def shannon(self, net):
+        """A net of the patched netlist that reads one new register, made in
+        the base from the net that it equals with that register at 0 and at
+        most two cells: n = q0 ? n0 : n1, with n1 = 0, 1, n0 & y or n0 | y for
+        a base net y, or n1 itself where the base has it."""
+        literal = self.new.of(net)
+        self.near_patched = []
+        support = self.new_support(literal)
+        if len(support) != 1:
+            if os.environ.get("ECO_DEBUG"):
+                progress(f"shannon {net}: {len(support)} new registers")
+            return None
+        key = support.pop()
+        hold = self.held[key]
+        leaf = self.graph.leaf("register", *key)
+        zero_cond = leaf if hold == TRUE else negate(leaf)
+        self.flip.held = dict(self.held)
+        self.flip.held[key] = negate(hold)
+        self.flip.memo = {}
+        low = self.zero.of(net)
+        high = self.flip.of(net)
+        low_net = self.carrier_of(low)
+        if low_net is None:
+            if os.environ.get("ECO_DEBUG"):
+                progress(f"shannon {net}: no base net for the low cofactor")
+            return None
+        graph = self.graph
+        full = graph.full
+        options = []
+        if high == FALSE:
+            options.append(("and", None))
+        elif high == TRUE:
+            options.append(("or", None))
+        else:
+            low_value, high_value = graph.value(low), graph.value(high)
+            # first the base nets that carry what the patched net's own
+            # inputs, and theirs, carry: the term that the change adds
+            near = []
+            level = [net]
+            for _ in range(3):
+                following = []
+                for current in level:
+                    for source in self.patched_inputs(current):
+                        following.append(source)
+                        term = self.new.of(source)
+                        if term in (TRUE, FALSE) or self.prover.reads_new(term):
+                            continue
+                        self.near_patched.append((source, term))
+                        for candidate in (term, negate(term)):
+                            if self.lookup(candidate) is not None:
+                                near.append(candidate)
+                level = following
+            for candidate in near:
+                value = graph.value(candidate)
+                if not high_value & (full ^ low_value) and value & low_value == high_value:
+                    options.append(("and", candidate))
+                if not low_value & (full ^ high_value) and value | low_value == high_value:
+                    options.append(("or", candidate))
+            for kind, fits in (("and", lambda v: v & low_value == high_value),
+                               ("or", lambda v: v | low_value == high_value)):
+                if kind == "and" and high_value & (full ^ low_value):
+                    continue
+                if kind == "or" and low_value & (full ^ high_value):
+                    continue
+                found = 0
+                for value, literals in self.by_value.items():
+                    for inverted, candidate in ((False, value), (True, full ^ value)):
+                        if not fits(candidate):
+                            continue
+                        for other in literals[:2]:
+                            if self.index.get(other) not in self.forbidden:
+                                options.append((kind, negate(other) if inverted else other))
+                                found += 1
+                    if found >= 8:
+                        break
+        # then the patched nets themselves, copied into the base
+        if high not in (TRUE, FALSE):
+            for source, term in self.near_patched:
+                for inverted, candidate in ((False, term), (True, negate(term))):
+                    value = graph.value(candidate)
+                    if not high_value & (full ^ low_value) and value & low_value == high_value:
+                        options.append(("and", ("patched", source, inverted)))
+                    if not low_value & (full ^ high_value) and value | low_value == high_value:
+                        options.append(("or", ("patched", source, inverted)))
+        if os.environ.get("ECO_DEBUG"):
+            progress(f"shannon {net}: high {'const' if high in (TRUE, FALSE) else 'logic'}, "
+                     f"{len(options)} options")
+        for kind, other in options:
+            patched_source = None
+            if isinstance(other, tuple):
+                patched_source = other
+                other = self.new.of(other[1])
+                if patched_source[2]:
+                    other = negate(other)
+            if kind == "and":
+                # n = n0 & (q0 | y)
+                term = zero_cond if other is None else negate(graph.conjunction([negate(zero_cond), negate(other)]))
+                built = graph.conjunction([low, term])
+            else:
+                # n = n0 | (!q0 & y)
+                term = negate(zero_cond) if other is None else graph.conjunction([negate(zero_cond), other])
+                built = negate(graph.conjunction([negate(low), negate(term)]))
+            if not self.prover.equal(built, literal):
+                continue
+            if patched_source is not None:
+                copied = self.implement(patched_source[1])
+                self.offer(other if not patched_source[2] else negate(other),
+                           self.inverter(copied) if patched_source[2] else copied)
+            if kind == "and":
+                condition = self.carrier_of(zero_cond)
+                if other is None:
+                    result = self.gate("AND2x2_ASAP7_75t_L", [("A", condition), ("B", low_net)])
+                else:
+                    result = self.gate("OA21x2_ASAP7_75t_L",
+                                       [("A1", condition), ("A2", self.carrier_of(other)), ("B", low_net)])
+            else:
+                condition = self.carrier_of(negate(zero_cond))
+                if other is None:
+                    result = self.gate("OR2x2_ASAP7_75t_L", [("A", condition), ("B", low_net)])
+                else:
+                    result = self.gate("AO21x1_ASAP7_75t_L",
+                                       [("A1", condition), ("A2", self.carrier_of(other)), ("B", low_net)])
+            self.offer(literal, result)
+            self.built[net] = result
+            self.summary["roots made by two cases"] += 1
+            return result
+        return None
+
+    def substitute(self, net, targets, forbidden):
+        self.forbidden = forbidden - {target for target, inverted in targets}
+        before = len(self.added)
+        source = self.shannon(net)
+        if source is None:
+            source = self.implement(net)
+        cost = len(self.added) - before
+        self.forbidden = set()
+        inverse = None
+        for target, inverted in targets:
+            driven = source
+            if inverted:
+                if inverse is None:
+                    inverse = self.inverter(source)
+                    cost += 1
+                driven = inverse
+            # A scan input that the target feeds stays on it: the chains
+            # keep their order and carry no new logic in shift mode.
+            loads = [load for load in self.old.loads.get(target, [])
+                     if not (load[0] != "=" and load[1] in SCAN_INPUTS and self.sequential(self.base, load[0]))]
+            kept = [load for load in self.old.loads.get(target, []) if load not in loads]
+            for instance, bit in loads:
+                if instance == "=":
+                    raise ValueError(f"root {target} drives an assignment")
+                self.edits.append(("connect", instance, bit, driven))
+            self.old.loads[target] = kept
+            if kept:
+                self.sourced.add(target)
+            self.released.add(target)
+            self.sourced.add(driven)
+            self.done_targets.add(target)
+            self.substituted.append((target, inverted, net, len(loads), cost))
+            self.summary_roots.append(f"root {target} reads " + " ".join(self.leaves(self.new.of(net))))
+            cost = 0
+
+    def behind(self, targets):
+        """Base nets that follow the targets through logic."""
+        found = set()
+        pending = list(targets)
+        while pending:
+            current = pending.pop()
+            for instance, bit in self.old.loads.get(current, []):
+                if instance == "=":
+                    continue
+                cell_name, pins = self.base.instances[instance]
+                for pin in self.library[cell_name].outputs:
+                    if not self.old.is_logic(instance, pin):
+                        continue
+                    for other in pins.get(pin, []):
+                        if other not in found:
+                            found.add(other)
+                            pending.append(other)
+        return found
+
+    def roots(self, points, added_registers):
+        """The change enters the design through a few nets: those of the
+        patched netlist that read a new register and carry, with every new
+        register at 0, what a base net carries. Each such base net is driven
+        anew by a copy of its patched counterpart, so that all its loads take
+        the changed value; the logic behind it stays as it is. Endpoints that
+        still differ then get roots further on, where the base net behind
+        them does not yet carry the changed value."""
+        self.held = {}
+        for name in added_registers:
+            cell = self.library[self.patched.instances[name][0]]
+            for pin in cell.outputs:
+                self.held[(name, pin)] = TRUE if pin.upper().startswith("QN") else FALSE
+        self.zero = View(self.patched, self.library, self.functions, self.graph, "patched", self.held)
+        self.flip = View(self.patched, self.library, self.functions, self.graph, "patched", self.held)
+        self.done_targets = set()
+        by_literal = defaultdict(list)
+        for net in self.old.driver:
+            if net in self.base.ports and self.base.ports[net] == "input":
+                continue
+            by_literal[self.old.of(net)].append(net)
+        order = self.patched_order()
+        position = {net: index for index, net in enumerate(order)}
+        covered = set()
+        affected = set()
+        chosen = []
+        unmatched = 0
+        for net in order:
+            literal = self.new.of(net)
+            start = self.zero.of(net)
+            if literal == start:
+                continue
+            affected.add(net)
+            # a net behind roots only is covered by them; one that also reads
+            # an uncovered changed net may be a root itself
+            changed_inputs = [source for source in self.patched_inputs(net) if source in affected]
+            if changed_inputs and all(source in covered for source in changed_inputs):
+                covered.add(net)
+                continue
+            if start in (TRUE, FALSE):
+                continue
+            targets = self.carriers(start, by_literal)
+            if not targets:
+                unmatched += 1
+                continue
+            covered.add(net)
+            chosen.append((net, targets))
+        self.summary["affected nets with no base twin"] = unmatched
+        progress(f"first pass: {len(chosen)} roots, {len(affected)} changed nets")
+        forbidden = self.behind([target for net, targets in chosen for target, inverted in targets])
+        for net, targets in chosen:
+            self.substitute(net, targets, forbidden)
+        self.summary["roots, first pass"] = len(chosen)
+
+        # further rounds on the endpoints that still differ
+        new_sequential = {name for name in self.patched.instances if self.sequential(self.patched, name)}
+        for round_number in range(self.rounds):
+            edited = apply_edits(self.base, self.library, self.edits)
+            view = View(edited, self.library, self.functions, self.graph, "edited")
+            wrong = []
+            for name, bit, current, net in points:
+                if current is None:
+                    continue
+                have_net = bit if name == "port" else view.bits.get((name, bit))
+                if have_net is None:
+                    continue
+                if not self.agrees(view.of(have_net), self.new.of(net), self.original_at(name, bit)):
+                    wrong.append(net)
+            self.summary[f"endpoints that differ, round {round_number + 1}"] = len(wrong)
+            progress(f"round {round_number + 1}: {len(wrong)} endpoints differ")
+            if not wrong:
+                break
+            cone = set()
+            pending = [net for net in wrong if net in affected]
+            while pending:
+                net = pending.pop()
+                if net in cone:
+                    continue
+                cone.add(net)
+                pending.extend(source for source in self.patched_inputs(net) if source in affected)
+            candidates = {}
+            for net in cone:
+                start = self.zero.of(net)
+                if start in (TRUE, FALSE):
+                    continue
+                wanted = self.graph.value(self.new.of(net))
+                full = self.graph.full
+                stale = []
+                for target, inverted in self.carriers(start, by_literal):
+                    if target in self.done_targets:
+                        continue
+                    if target not in view.driver:
+                        continue
+                    want = self.new.of(net)
+                    if not self.prover.prove_equal(view.of(target), negate(want) if inverted else want):
+                        stale.append((target, inverted))
+                if stale:
+                    candidates[net] = stale
+            if not candidates:
+                break
+            # the first candidates on each path
+            first = []
+            for net in sorted(candidates, key=lambda other: position.get(other, 0)):
+                seen = set()
+                pending = [source for source in self.patched_inputs(net) if source in cone]
+                earlier = False
+                while pending and not earlier:
+                    source = pending.pop()
+                    if source in seen:
+                        continue
+                    seen.add(source)
+                    if source in candidates:
+                        earlier = True
+                        break
+                    pending.extend(other for other in self.patched_inputs(source) if other in cone)
+                if not earlier:
+                    first.append(net)
+            forbidden = self.behind([target for net in first for target, inverted in candidates[net]])
+            for net in first:
+                self.substitute(net, candidates[net], forbidden)
+            self.summary[f"roots, round {round_number + 2}"] = len(first)
+        self.summary["base nets driven anew"] = len(self.substituted)
+        return []
+
     def current_output(self, instance, pin):
         """The net on an output pin of a base gate, after the edits so far."""
         for edit in reversed(self.edits):
@@ -1594,8 +2165,60 @@ def check_edits(patch, base, patched, library):
         elif patch.graph.value(have) != patch.graph.value(wanted):
             wrong.append((name, bit, "differs"))
         else:
-            counts["restructured"] += 1
+            counts["restructured, to be proved"] += 1
     return wrong, counts
+
+
+def write_netlist(netlist, path, top):
+    """A netlist as structural Verilog, for an equivalence proof of the edits."""
+    widths = {}
+    kinds = {}
+    for name, kind in netlist.ports.items():
+        match = re.match(r"^(.*)\[(\d+)\]$", name)
+        base, bit = (match.group(1), int(match.group(2))) if match else (name, None)
+        kinds[base] = kind
+        if bit is not None:
+            low, high = widths.get(base, (bit, bit))
+            widths[base] = (min(low, bit), max(high, bit))
+        else:
+            widths.setdefault(base, None)
+
+    def ref(net):
+        if net in ("1'b0", "1'b1", "1'bx"):
+            return net
+        if net in netlist.ports:
+            return net
+        if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", net):
+            return net
+        return "\\" + net + " "
+
+    lines = [f"module {top} ({', '.join(widths)});"]
+    for base, span in widths.items():
+        vector = f"[{span[1]}:{span[0]}] " if span else ""
+        lines.append(f"  {kinds[base]} {vector}{base};")
+    nets = set()
+    for name, (cell, pins) in netlist.instances.items():
+        for pin, bits in pins.items():
+            nets.update(bits)
+    for net in sorted(nets):
+        if net in netlist.ports or net.startswith("1'b"):
+            continue
+        lines.append(f"  wire {ref(net)};")
+    for target, source in netlist.assigns:
+        lines.append(f"  assign {ref(target)} = {ref(source)};")
+    for name, (cell, pins) in netlist.instances.items():
+        parts = []
+        for pin, bits in pins.items():
+            if not bits:
+                parts.append(f".{pin}()")
+            elif len(bits) == 1:
+                parts.append(f".{pin}({ref(bits[0])})")
+            else:
+                parts.append(f".{pin}({{{', '.join(ref(bit) for bit in bits)}}})")
+        lines.append(f"  {cell} {ref(name)} ({', '.join(parts)});")
+    lines.append("endmodule")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
 
 
 # ----------------------------------------------------------------------------
@@ -1614,6 +2237,12 @@ def main():
     parser.add_argument("--work", default=".", help="folder for the solver's files")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--edited-netlist", help="write the edited base netlist here, for a proof")
+    parser.add_argument("--rewire", help="endpoints that a proof found different, one 'instance pin' or 'port NAME' a line")
+    parser.add_argument("--rounds", type=int, default=2, help="rounds of roots behind differing endpoints")
+    parser.add_argument("--method", choices=["roots", "rectify"], default="roots",
+                        help="roots: drive anew the base nets where the change enters; "
+                             "rectify: fix differing endpoints one net at a time")
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.lib)
@@ -1632,11 +2261,37 @@ def main():
 
     os.makedirs(arguments.work, exist_ok=True)
     patch = Patch(base, patched, library, arguments.keep_port, arguments.solver, arguments.work)
+    patch.method = arguments.method
+    patch.rounds = arguments.rounds
+    if arguments.rewire:
+        with open(arguments.rewire) as stream:
+            patch.rewire = {tuple(line.split()[:2]) for line in stream if line.strip() and not line.startswith("#")}
     changed = patch.run()
     try:
         wrong, counts = check_edits(patch, base, patched, library)
     except ValueError as error:
         wrong, counts = [("netlist", "-", str(error))], {}
+
+    if arguments.edited_netlist:
+        # the layout step hangs each new flop on a clock leaf and a scan
+        # chain; for the proof it takes its clock root, scan_en and a 0
+        edited = apply_edits(base, library, patch.edits)
+        view = View(base, library, patch.functions, patch.graph, "base")
+        for edit in patch.edits:
+            if edit[0] != "flop":
+                continue
+            kind, root = edit[3].split(":", 1)
+            if kind == "port":
+                clock = root
+            else:
+                cell_name, pins = base.instances[root]
+                clock = pins[library[cell_name].outputs[0]][0]
+            pins = edited.instances[edit[1]][1]
+            pins["CLK"] = [clock]
+            pins["SE"] = ["scan_en"]
+            pins["SI"] = ["1'b0"]
+        write_netlist(edited, arguments.edited_netlist,
+                      re.search(r"module\s+(\S+)", open(arguments.base).read(4096)).group(1))
 
     with open(arguments.edits, "w") as stream:
         for edit in patch.edits:
@@ -1646,7 +2301,10 @@ def main():
     lines.extend(f"{'check ' + key:24s} {value}" for key, value in sorted(counts.items()))
     lines.append(f"{'check differs':24s} {len(wrong)}")
     lines.append("")
-    lines.extend(f"changed {name} {bit}" for name, bit, current, wanted in changed)
+    lines.extend(f"root {target} {'inverted ' if inverted else ''}from {net}, {loads} loads, {cost} cells"
+                 for target, inverted, net, loads, cost in patch.substituted)
+    lines.extend(f"changed {name} {bit}, {cost} cells" for name, bit, cost in patch.endpoint_cost)
+    lines.extend(patch.summary_roots)
     lines.extend(f"wrong {name} {bit} {why}" for name, bit, why in wrong)
     text = "\n".join(lines) + "\n"
     if arguments.report:

@@ -177,8 +177,10 @@ reason = "written on clk before the acknowledge rises and held until the request
 [frozen]
 start  = "build/layout/results/asap7/parsley_dtlb/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = []
-reason = "each new register of the change hangs on the clock leaf of its nearest register on the same clock, which adds a sink to that leaf"
+except = ["u_apb.u_regs.ctrl_dirty_enable$_SDFFE_PP0P_", "u_l2.t2_dirty$_DFFE_PP_", "u_l2.t3_dirty$_DFF_P_",
+          "u_pipe0.s1_dirty$_DFFE_PP_", "u_pipe0.s2_dirty$_DFFE_PP_", "u_pipe1.s1_dirty$_DFFE_PP_",
+          "u_pipe1.s2_dirty$_DFFE_PP_"]
+reason = "the seven registers that the change adds each hang on the clock leaf of their nearest register on the same clock, which adds a sink to that leaf and leaves the tree's cells and places as they are"
 
 # ----------------------------------------------------------------------------
 # Goals

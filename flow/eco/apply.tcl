@@ -8,10 +8,10 @@ read_db $::env(ECO_BASE)
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block   [ord::get_db_block]
 set db      [ord::get_db]
-set dbu     [$block getDbUnitsPerMicron]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
@@ -315,7 +315,7 @@ puts $channel "# chain clock length scan_in scan_out, then the flops from scan_i
 dict for {index chain} $chains {
     set header [dict get $chain header]
     set flop_names [dict get $chain flops]
-    puts $channel [lreplace $header 3 3 [llength $flop_names]]
+    puts $channel [join [lreplace $header 3 3 [llength $flop_names]] " "]
     foreach name $flop_names { puts $channel $name }
 }
 close $channel
@@ -334,8 +334,10 @@ foreach name [dict keys $touched] {
 # ----------------------------------------------------------------------------
 
 # Every base cell is locked while the new cells are legalized, so that only
-# these move, and placed again afterwards.
+# these move, and placed again afterwards. New cells keep two sites free on
+# each side, so that a cluster of them leaves room for its wires.
 remove_fillers
+set_placement_padding -instances [get_cells [lmap inst $added { $inst getName }]] -left 2 -right 2
 set locked {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $added $inst] >= 0} continue
@@ -371,8 +373,11 @@ report_worst_slack -min -digits 1
 # nets among them are held by dont_touch for the while, and locked.
 set held_cells {}
 set held_nets {}
+set base_cells {}
 foreach inst [$block getInsts] {
-    if {[lsearch -exact $added $inst] >= 0 || [$inst isDoNotTouch]} continue
+    if {[lsearch -exact $added $inst] >= 0} continue
+    lappend base_cells $inst
+    if {[$inst isDoNotTouch]} continue
     $inst setDoNotTouch 1
     lappend held_cells $inst
 }
@@ -382,7 +387,7 @@ foreach net [$block getNets] {
     lappend held_nets $net
 }
 set locked {}
-foreach inst $held_cells {
+foreach inst $base_cells {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -427,7 +432,19 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 78 "$rerouted nets to route again"
 
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+proc violations {report} {
+    set channel [open $report]
+    set count [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+# The route is held to 20 minutes, because a crowded patch can take an hour
+# to close. A second call goes on from the wires of the first, but it made
+# a patch of 420 violations worse, so none is made.
+set drc_report $reports/eco_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1 -droute_time_limit 1200
+utl::info FLW 80 "[violations $drc_report] routing violations left"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

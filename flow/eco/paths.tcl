@@ -8,7 +8,16 @@ read_db $::env(PATHS_DB)
 read_sdc $::env(PATHS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(PATHS_SPEF)
+
+# A layout whose extraction was refused (routing faults) is timed on wires
+# estimated from placement, and the report says so.
+if {[file exists $::env(PATHS_SPEF)]} {
+    read_spef $::env(PATHS_SPEF)
+    set wires "extracted"
+} else {
+    estimate_parasitics -placement
+    set wires "estimated from placement"
+}
 
 # PTT hit: the S2 hit register of each pipe. L1 hit: the S4 registers that
 # take the served term.
@@ -18,6 +27,7 @@ set groups {
 }
 
 set channel [open $::env(PATHS_REPORT) w]
+puts $channel "wires $wires"
 foreach pipe {u_pipe0 u_pipe1} {
     foreach {group registers} $groups {
         set pins {}
