@@ -144,23 +144,49 @@ ECO_STEPS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             OPENROAD_EXE=$(LAYOUT_TOOL) LAYOUT_STAGE=final
 ECO_WORK  = $(ECO_LAYOUT_DIR)/work
 
-$(ECO_GDS): $(BUILD)/eco/synth/$(DESIGN).v $(ECO_BASE) $(ECO_SCRIPTS)
+$(ECO_GDS): $(BUILD)/eco/synth/$(DESIGN).v $(ECO_BASE) $(ECO_SCRIPTS) $(CURDIR)/tools/eco_proof.sh \
+            $(CURDIR)/tools/eco_failing.py
 	rm -rf $(ECO_LAYOUT_DIR) && mkdir -p $(ECO_WORK)
 	ECO_BASE=$(ECO_BASE) ECO_BASE_NETLIST=$(ECO_WORK)/base.v \
 	    $(ECO_STEPS) run RUN_SCRIPT=$(CURDIR)/flow/eco/netlist.tcl RUN_LOG_NAME_STEM=eco_netlist \
 	    > $(ECO_WORK)/netlist.log 2>&1 || { tail -20 $(ECO_WORK)/netlist.log; exit 1; }
-	python3 $(CURDIR)/scripts/eco_edits.py --base $(ECO_WORK)/base.v --patched $(BUILD)/eco/synth/$(DESIGN).v \
-	    $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --keep-port 'scan_out*' \
-	    --solver '$(EQUIV_TOOL) sat' --work $(ECO_WORK)/proofs \
-	    --edits $(ECO_WORK)/edits.txt --report $(ECO_WORK)/edits.rpt | sed -n '1,/^$$/p'
+	$(MAKE) --no-print-directory eco-edits
 	ECO_BASE=$(ECO_BASE) ECO_SDC=$(dir $(ECO_BASE))6_final.sdc ECO_EDITS=$(ECO_WORK)/edits.txt \
 	    ECO_CHAINS=$(dir $(ECO_BASE))4_scan_chains.txt \
 	    $(ECO_STEPS) run RUN_SCRIPT=$(CURDIR)/flow/eco/apply.tcl RUN_LOG_NAME_STEM=eco_apply \
 	    > $(ECO_WORK)/apply.log 2>&1 || { tail -20 $(ECO_WORK)/apply.log; exit 1; }
-	grep -E 'FLW-007[5-9]|worst slack|violations are left' $(ECO_WORK)/apply.log
+	grep -E 'FLW-00(7[5-9]|80)|worst slack|violations are left' $(ECO_WORK)/apply.log
 	$(ECO_STEPS) do-6_final.sdc do-6_report do-gds > $(ECO_WORK)/final.log 2>&1 \
 	    || { tail -20 $(ECO_WORK)/final.log; exit 1; }
 	test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.v && test -s $@
+
+# The edits: roots of the change first, then rounds in which the checker
+# proves the edited netlist against the resynthesized one register by
+# register and names the endpoints that differ, which the next round rewires
+# to copies of their patched logic. Only a round that the checker passes
+# ends the step; the new flops take their clock root, scan_en and a 0 there.
+ECO_EQ_DIR = $(realpath $(BUILD))/eco/edits_proof
+ECO_EQ_LIBS = $(CELL_LIBS) $(filter-out %DFFHQNH2V2X%,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib* \
+              $(KIT_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)) $(MACRO_LIBS)
+ECO_ROUNDS = 10
+
+eco-edits:
+	rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR) && : > $(ECO_WORK)/rewire.txt
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    python3 $(CURDIR)/scripts/eco_edits.py --base $(ECO_WORK)/base.v --patched $(BUILD)/eco/synth/$(DESIGN).v \
+	        $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --keep-port 'scan_out*' --rounds 0 \
+	        --rewire $(ECO_WORK)/rewire.txt --solver '$(EQUIV_TOOL) sat' --work $(ECO_WORK)/proofs \
+	        --edits $(ECO_WORK)/edits.txt --report $(ECO_WORK)/edits.rpt \
+	        --edited-netlist $(ECO_WORK)/edited.v > $(ECO_WORK)/edits_$$round.log 2>&1 \
+	        || { tail -5 $(ECO_WORK)/edits_$$round.log; exit 1; }; \
+	    echo "round $$round: $$(grep -E '^(cells added|endpoints rewired)' $(ECO_WORK)/edits.rpt | tr -s ' ' | tr '\n' ' ')"; \
+	    if $(CURDIR)/tools/eco_proof.sh $(ECO_EQ_DIR)/$$round $(BUILD)/eco/synth/$(DESIGN).v $(ECO_WORK)/edited.v \
+	        $(THREADS) $(ECO_EQ_LIBS); then cp $(ECO_WORK)/edits.rpt $(ECO_WORK)/edits_proved.rpt; exit 0; fi; \
+	    python3 $(CURDIR)/tools/eco_failing.py $(ECO_EQ_DIR)/$$round/report.json $(ECO_WORK)/rewire.txt \
+	        > $(ECO_WORK)/rewire.new || exit 1; \
+	    if cmp -s $(ECO_WORK)/rewire.new $(ECO_WORK)/rewire.txt; then echo "the checker names nothing new"; exit 1; fi; \
+	    mv $(ECO_WORK)/rewire.new $(ECO_WORK)/rewire.txt; \
+	done; echo "no round of $(ECO_ROUNDS) was proved"; exit 1
 
 # Slack of the PTT and L1 hit paths, on the base and on the ECO layout.
 eco-paths:
