@@ -395,6 +395,9 @@ foreach inst $base_cells {
 }
 
 global_route -start_incremental
+# Slew, load and fanout first: copied cells keep the drive strengths that
+# synthesis gave them, and some now drive the loads of a base net.
+repair_design
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
