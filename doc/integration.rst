@@ -336,9 +336,42 @@ ECO       when set, a store that hits a clean writable page (dok at 0) is answer
           so that the walker marks the page dirty
 ========  ===================================================================================
 
-The ports are the same in both revisions, and the views of both are made by the same targets. No
-routed database of the ECO revision exists yet. Its views will come from ``make views-eco`` once it
-does, and their check, port timing and pin order must then be read again.
+The ports, the pin shapes and the pin order are the same in both revisions: the ECO layout is
+the routed base with the change made by netlist edits (run eco-roots, runs/eco-roots.rst), and
+sign-off's frozen check keeps ports, pins, pin order, outline and clock tree. The pin files that
+``make views`` and ``make views-eco`` write are identical. Seven registers are added, each on an
+existing clock leaf and in an existing scan chain, which then grows by one or two flops:
+
+=============================================  =========  ====================================
+Register                                       Chain      After
+=============================================  =========  ====================================
+u_apb.u_regs.ctrl_dirty_enable (CTRL bit 3)    4          u_apb.u_regs.count[6][28]
+u_l2.t2_dirty, u_l2.t3_dirty                   5          u_missq.ls_fill_vpn[23]
+u_pipe0.s1_dirty, u_pipe0.s2_dirty             7          u_l2.t4_way[0], u_pipe0.s4_pc_hash[3]
+u_pipe1.s1_dirty                               13         u_pipe1.s2_valid
+u_pipe1.s2_dirty                               9          u_l2.f_size
+=============================================  =========  ====================================
+
+The chain files of the two revisions differ in those places only, and the shift check passes on
+both. The views of the ECO revision (run eco-roots' layout) pass the same eleven checks as the
+base's. Their port timing differs from the base's as the following table shows, as slack in ps
+at the slow corner (setup) and the fast corner (hold), worst pin of each group:
+
+==============  ==================  ==================  ==================  ==================
+Group           Setup, base         Setup, ECO          Hold, base          Hold, ECO
+==============  ==================  ==================  ==================  ==================
+east inputs     245.2               182.3               14.1                14.7
+east outputs    209.3               206.5               31.7                31.1
+west inputs     250.0               244.3               15.6                15.4
+west outputs    255.6               245.8               42.9                45.7
+maint inputs    176.0               176.1               9.3                 9.8
+macro inputs    175.4               139.2               17.7                17.7
+==============  ==================  ==================  ==================  ==================
+
+The ECO layout misses setup inside the block by 141 ps at SS (run eco-roots, section 5), on paths
+from the prefetch buffer into the replacement unit and the L2 fill registers; no port path is
+among them. Its timing models are written as for the base, and a parent that uses them should
+know that the block's own internal paths do not meet 850 MHz at SS in that revision.
 
 10 Typical-only SRAM views
 ==========================

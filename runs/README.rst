@@ -45,6 +45,7 @@ make signoff, clean    whole sign-off    +151.0    0.0       +11.7     3 tracks 
 ir-grid                power, ir, slack  +179.1    0.0       +10.2     5 tracks on 5 edges        0        not taken
 signoff-base, clean    whole sign-off    +179.1    0.0       +10.2     5 tracks on 5 edges        0        8,213
 eco                    ECO route         +30.5     0.0       +10.0     not taken                  518      not taken
+eco-roots              whole sign-off    -141.3    -37,700   +10.6     not taken                  0        8,270
 =====================  ================  ========  ========  ========  =========================  =======  ===========
 
 The trial run fp-l1-32-trial stood on the plan's outline of 191.214 um x
@@ -118,6 +119,10 @@ Each run that decided something has a record of its own:
 * ``eco.rst`` carries the ECO revision into the routed base by netlist edits
   (``make eco``). Its timing is sign-off's on extracted wires, and the run
   does not carry the change (its equivalence check fails).
+* ``eco-roots.rst`` carries it again with edits at the roots of the change,
+  each round proved by the equivalence checker, and runs the ECO revision's
+  whole sign-off: SIGNOFF OPEN, with setup (-141 ps) and the added-cell goal
+  (1,245 against 150) open. Its picture is in ``eco-roots/``.
 
 4 Reproduction
 ==============

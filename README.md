@@ -11,38 +11,44 @@ level `parsley_dtlb`.
 
 ## Status
 
-The base revision is **signed off**. `make signoff` on a clean clone of commit 74b3860 built it from
-the RTL to GDS and the sign-off command gave `SIGNOFF PASS parsley_dtlb` with 27 groups passed, and
-the project's own checks passed ([runs/signoff-base.rst](runs/signoff-base.rst)). The figures below
-come from that run. [signoff/pending](signoff/pending) is empty.
+Release 1.0 is **not made**. The base revision is signed off. The ECO revision is built on the
+routed base, proved equal to its RTL and signed off with two items open. The release run, `make
+signoff` on a clean checkout building and signing off both revisions, has not been run. The
+figures below name their run; the newest come from the working checkout at commit ae629ec.
 
-Closed since the last release of the figures:
+- Base revision: **signed off**. `make signoff` on a clean clone of commit 74b3860 built it from
+  the RTL to GDS and the sign-off command gave `SIGNOFF PASS parsley_dtlb` with 27 groups passed,
+  and the project's own checks passed ([runs/signoff-base.rst](runs/signoff-base.rst)). Its views
+  pass their eleven checks ([runs/views-base.rst](runs/views-base.rst)).
+- ECO revision (hardware dirty-state update, CTRL bit 3, level `parsley_dtlb_eco`): `make eco`
+  carried it into the routed base by netlist edits that the equivalence checker proved equal to
+  the resynthesized ECO netlist, register by register, before any layout work
+  ([runs/eco-roots.rst](runs/eco-roots.rst)). The whole sign-off of
+  `signoff/parsley_dtlb_eco.toml` on that layout, in the working checkout at commit ae629ec, gave
+  `SIGNOFF OPEN parsley_dtlb_eco` with 27 groups passed (equiv, rtl, frozen, routing, DRC, LVS,
+  drop, bench, gate-level simulation and mutants among them) and two open, each a row of
+  [signoff/pending](signoff/pending):
+  - setup at SS in the functional mode misses by 141 ps on 585 endpoints, on paths from the
+    prefetch buffer through new cells of the L2's take decision into the replacement unit;
+  - 1,245 cells are added against the goal of 150 (646 removed, none moved against 300).
 
-- Static drop: 0.98% on VDD and 1.06% on VSS against 3%. The grid is fed over the block's own M9
-  pins, the macro powers follow the specification without counting the views twice, and the grid
-  was resized from a current budget ([doc/plan.rst](doc/plan.rst), section 10;
-  [runs/ir-grid.rst](runs/ir-grid.rst)).
-- Review cases 4 to 6: `ls_fill_asid` and `walk_idle` were added, with `test=review`
-  ([doc/design_review.rst](doc/design_review.rst)).
-- Mutants 0, 10 and 24 have directed cases from the interface document (sections 11.2 and 11.3).
+  These are the best figures of three attempts; the first is [runs/eco.rst](runs/eco.rst). The
+  ECO's scan shift check passes on its 16 chains, its views pass the same eleven checks as the
+  base's, and its pin order and pin shapes are the base's. The PTT and L1 hit paths keep at least
+  +402.6 ps and +87.0 ps of setup slack at SS (base +385.5 ps and +198.2 ps), above the 60 ps
+  that the plan kept for the change ([doc/integration.rst](doc/integration.rst), section 9).
 
 Open:
 
-- The ECO revision (hardware dirty-state update, CTRL bit 3, level `parsley_dtlb_eco`) is not signed
-  off, and release 1.0 is not made. Its RTL and bench stand as patches in `eco/`, which
-  `make eco-src` applies to a copy. The ECO RTL passes all twelve runs of its bench, five of them
-  with the ECO cases (`signoff --only lock,design,bench` of `signoff/parsley_dtlb_eco.toml`, which CI
-  runs), and the mutation check on it catches 29 of 30, mutant 28 among them
-  ([tb/README.rst](tb/README.rst), section 8). It synthesizes with 7 more registers. The layout
-  stage `make eco` runs, but in its last trial in the working checkout (not recorded in runs/) its
-  netlist edits carried 2,052 cells into the routed base (1,127 removed) against the limit of 150,
-  and the result missed setup by 1.27 ns. So `make signoff`, which now also runs `eco`, the ECO sign-off and
-  the views of both revisions, fails those steps, and the ECO's whole sign-off and views have not
-  been run. The base revision's views are built by `make views`
-  ([runs/views-base.rst](runs/views-base.rst)).
-- Global routing ends with 5 tracks of overflow on single edges after the fixes of
+- ECO setup and size, as above. The next step is to make the prefetch-buffer and replacement
+  roots of a base net and one cell, as the L2 hit roots are, which removes most of the copied
+  logic and its delay ([runs/eco-roots.rst](runs/eco-roots.rst), section 6).
+- The release run from a clean checkout, with both revisions, and the README's release 1.0.
+- Global routing of the base ends with 5 tracks of overflow on single edges after the fixes of
   [runs/ir-grid.rst](runs/ir-grid.rst), section 3; detailed routing clears them.
-- Mutants 28, 92 and 105 survive, with reasons in [tb/README.rst](tb/README.rst), section 7.
+- Mutants 28, 92 and 105 survive in the base's check, with reasons in
+  [tb/README.rst](tb/README.rst), section 7; the ECO revision's check catches 30 of 30 and 18 of
+  20 (run eco-roots).
 
 ## Targets and results
 
@@ -71,6 +77,24 @@ parasitics and 5% OCV. Figures that rest on the typical-only SRAM views are esti
 | Coverage | 90% lines and branches | 99.2% and 98.5% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (29 of 30 with the next commit's bench) | sign-off `mutants` |
 
+The ECO revision's results against the same targets, from run `eco-roots` (working checkout,
+commit ae629ec), where they differ from the base's or where the ECO adds a target:
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Clock | 850 MHz (1.176 ns) at SS | setup slack **-141 ps** (func, 585 endpoints, open), +558 ps (shift) | sign-off `slack` |
+| Hold | met at FF | +10.6 ps | sign-off `slack` |
+| ECO size | at most 150 cells added, 300 moved | **1,245 added** (open), 646 removed, 0 moved | sign-off `frozen`, goal `cells_added` |
+| Frozen base | ports, pins, pin order, outline, clock tree kept | kept; 7 new flops on existing leaves | sign-off `frozen` |
+| Equivalence | ECO netlist equal to the changed RTL | proved | sign-off `equiv`, `rtl` |
+| Hit-path slack kept for the ECO | 60 ps | PTT +402.6 ps, L1 +87.0 ps (worst pipe) | `make eco-paths` |
+| Full scan | all flops on chains | 16 chains, 9,799 flops; shift check passes | `make eco-scan-check` |
+| Static IR drop | 3% per rail | 0.98% VDD, 1.06% VSS | sign-off `ir` |
+| Size | about 50,000 placed cells | 56,993 placed | sign-off `placement` |
+| DRC, LVS | no errors beyond a stock block's | 0 beyond stock, pass | sign-off `drc`, `lvs` |
+| Coverage | 90% lines and branches | 99.2% and 98.5% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
+
 ## Using the repository
 
 The test command, which CI runs, is
@@ -83,7 +107,9 @@ equivalence check of the placed netlist against the RTL, and the early sign-off 
 and ends with a count of passed and failed steps.
 
 Other targets: `make synth`, `make eco-synth` (the ECO revision, from the sources that
-`make eco-src` patches into `build/eco/src/`), `make floorplan`, `make place`, `make check-floorplan`, `make equiv`,
+`make eco-src` patches into `build/eco/src/`), `make eco` (the ECO revision carried into the
+routed base database that `ECO_BASE` names, by netlist edits), `make eco-scan-check` and
+`make eco-paths` (its scan chains and hit paths, [runs/eco-roots.rst](runs/eco-roots.rst)), `make floorplan`, `make place`, `make check-floorplan`, `make equiv`,
 `make outline`, `make resize`, `make cts`, `make grt`, `make route`, `make final` (the GDS),
 `make scan-check`, `make clock-report`, `make slvt-share`, `make model` (the Murphi models, outside
 CI), and `make signoff`, which builds everything from a clean checkout to GDS and runs the sign-off
