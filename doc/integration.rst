@@ -124,7 +124,7 @@ they differ, without failing, because the views must follow the layout they were
 the base revision of run signoff-base every check passed, and the RTL and the layout have the same
 1,183 ports. A clean build takes about 50 s to 90 s, most of it in the two timing models and the
 check. The runs, their step times and a failing case are recorded in
-runs/views-base.rst.
+runs/views-base.rst. On the ECO revision of run eco-roots every check passed as well (section 9).
 
 3 Clocks
 ========

@@ -6,18 +6,21 @@ Run eco-roots: ECO revision carried into the routed base, edits proved
 ========
 
 ``make eco`` carried the ECO revision (eco/rtl.patch, CTRL bit 3) into the routed base database
-of the working checkout (build/layout/.../base/6_final.odb, the layout of run signoff-base, made
-again by ``make final`` in this checkout) at commit ae629ec. The edited netlist was proved equal
+that ``make final`` had built in the working checkout (build/layout/.../base/6_final.odb), at
+commit ae629ec. The edited netlist was proved equal
 to the resynthesized ECO netlist, register by register, before any layout work, and sign-off's
 equivalence, RTL, frozen and scan checks pass on the result. The ECO layout routes with no
 violation and writes its SPEF and GDS. It misses two limits: setup at SS in the functional mode
 by 141 ps, and the goal of at most 150 added cells, with 1,245.
 
-This is the third attempt at the ECO layout. The first (run eco, ``eco.rst``) simulated its
-edits and did not carry the change. The second (the same method as this run, without the slew
-repair of the new cells, not recorded apart) added 1,255 cells and missed setup by 150 ps and
-the slew limit on nine pins. This run is the best of the three on every figure, and its misses
-stand in signoff/pending.
+This is the last of several attempts. The first (run eco, ``eco.rst``, the earlier method)
+simulated its edits and did not carry the change. Three trials of the present method came
+before this run in the same working checkout, none recorded apart: the first added 1,255 cells
+and missed setup by 150 ps; the second moved scan inputs along with a root's loads, so that
+three chains failed the shift check (since then loads on scan inputs stay); the third added
+1,249 cells, missed setup by 142 ps and broke the slew limit on nine pins (since then the new
+cells' slew is repaired before their timing). This run is the best on every figure, and its
+misses stand in signoff/pending.
 
 2 Method
 ========
@@ -50,7 +53,7 @@ The stage starts from the routed base and the resynthesized netlist of ``make ec
 3 Edits
 =======
 
-The edit step took four rounds, each about two minutes of edits and a proof of under a minute:
+The edit step took four rounds of about two minutes each, the proof included:
 
 ===========  ============  ==================  ==================================================
 Round        Cells added   Endpoints rewired   Checker
@@ -68,10 +71,11 @@ step's report of round 4. It also removed 646 base gates that drove nothing afte
 Part of the change                                    Cells       How
 ====================================================  ==========  =====================================
 L2 hit vector, 8 ways (clean way skipped)             9           8 roots, base net and one cell each
-PTT and L1 hit of pipe 1                              32          2 roots, logic copied
+L1 hit of pipe 1 (served and missed terms)            32          2 roots, logic copied
 L1 hit of pipe 0                                      204         1 root, logic copied
 prefetch-buffer take and hit                          20          2 roots
 CTRL read data                                        8           1 root
+7 new registers                                       7           scan flops
 7 new registers' inputs                               14          copied
 S2 PTT-hit registers of both pipes                    132         2 endpoints, logic copied
 prefetch-buffer usefulness, valid, sample valid       516         80 endpoints, logic copied

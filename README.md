@@ -32,7 +32,8 @@ figures below name their run; the newest come from the working checkout at commi
     prefetch buffer through new cells of the L2's take decision into the replacement unit;
   - 1,245 cells are added against the goal of 150 (646 removed, none moved against 300).
 
-  These are the best figures of three attempts; the first is [runs/eco.rst](runs/eco.rst). The
+  These are the best figures of the attempts so far ([runs/eco-roots.rst](runs/eco-roots.rst),
+  section 1; the first is [runs/eco.rst](runs/eco.rst)). The
   ECO's scan shift check passes on its 16 chains, its views pass the same eleven checks as the
   base's, and its pin order and pin shapes are the base's. The PTT and L1 hit paths keep at least
   +402.6 ps and +87.0 ps of setup slack at SS (base +385.5 ps and +198.2 ps), above the 60 ps
