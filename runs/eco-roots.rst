@@ -13,6 +13,13 @@ equivalence, RTL, frozen and scan checks pass on the result. The ECO layout rout
 violation and writes its SPEF and GDS. It misses two limits: setup at SS in the functional mode
 by 141 ps, and the goal of at most 150 added cells, with 1,245.
 
+On a clean clone of commit 454fb9d, ``make final`` and then ``make eco`` (the steps that
+``make signoff`` runs first, into an empty build folder) took 4 and 11 minutes and wrote a base DEF and an ECO DEF and
+netlist byte for byte equal to those of this run; the edit step again took four rounds to the
+checker's pass, with 1,061 cells, and the layout step counted 1,245 added. The two ECO GDS files
+differ in their bytes and were not compared further. The whole sign-off was not run again on the
+clone.
+
 This is the last of several attempts. The first (run eco, ``eco.rst``, the earlier method)
 simulated its edits and did not carry the change. Three trials of the present method came
 before this run in the same working checkout, none recorded apart: the first added 1,255 cells
