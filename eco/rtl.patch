@@ -136,9 +136,9 @@
      assign rp_t3_alloc_copy = free_copy;
 -    assign rp_t3_tag_valid  = t3_tag_valid;
 +
-+    // A miss that allocates with a matching tag skipped a clean copy. Only that way is
++    // A dirty-update miss with a matching tag skipped a clean copy. Only that way is
 +    // shown invalid, so the refill overwrites it instead of taking a second way.
-+    assign rp_t3_tag_valid  = (|t3_hit_vector) ? ~t3_hit_vector : t3_tag_valid;
++    assign rp_t3_tag_valid  = (t3_dirty && (|t3_hit_vector)) ? ~t3_hit_vector : t3_tag_valid;
  
      // ------------------------------------------------------------------------
      // Slot arbiter
