@@ -10,8 +10,16 @@ the resynthesized netlist, and each of its nets that then carries what a base
 net carries, but reads a new register, is a root of the change. The base net
 is driven anew by a copy of the root, made where possible of the base net and
 one or two cells (the root's cofactors), so that the base logic behind it
-stays. Endpoints that a proof names as still differing (--rewire, written by
-the checker's report) are rewired to copies of their resynthesized logic.
+stays. The base net taken for the cofactor is first the target as the edits
+so far leave it (it may already read the new register through an earlier
+root), then one that carries the value with the new register held. The term
+that the change adds is looked for first among the base nets that read the
+leaves that only the changed value reads, then beside the new register in
+the resynthesized netlist. A value that random words seldom set is looked up
+among the base nets behind its leaf of smallest fanout with the same leaves,
+by proof. Endpoints that a proof names as still differing (--rewire, written
+by the checker's report) get the same cofactor form where it proves, else
+are rewired to copies of their resynthesized logic.
 The edits are only as good as the proof of the edited netlist
 (--edited-netlist), which the make rule runs after each round.
 
@@ -1022,6 +1030,7 @@ class Patch:
         self.rounds = 2
         self.rectify_left = False
         self.rewire = set()
+        self.rare = {}
         self.substituted = []
         self.summary_roots = []
 
@@ -1074,7 +1083,7 @@ class Patch:
             return self.index[literal]
         value = self.graph.value(literal)
         if value in (0, self.graph.full):
-            return None
+            return self.rare_lookup(literal)
         for candidate in self.by_value.get(value, [])[:3]:
             if self.index[candidate] in self.forbidden:
                 continue
@@ -1082,6 +1091,107 @@ class Patch:
                 self.summary["nets found by proof"] += 1
                 return self.index[candidate]
         return None
+
+    def support_nodes(self, literal, limit=4000):
+        """The leaf nodes that a literal reads, or None past the limit."""
+        found = set()
+        stack = [literal >> 1]
+        seen = set()
+        while stack:
+            node = stack.pop()
+            if node in seen:
+                continue
+            seen.add(node)
+            if len(seen) > limit:
+                return None
+            key = self.graph.keys[node]
+            if key[0] == "and":
+                stack.extend(operand >> 1 for operand in key[1])
+            elif key[0] == "xor":
+                stack.extend(key[1])
+            elif key[0] == "block":
+                stack.extend(operand >> 1 for operand in key[3])
+            elif key[0] != "constant":
+                found.add(node)
+        return found
+
+    def leaf_net(self, node):
+        """The base net of a register, macro or port leaf, else None."""
+        key = self.graph.keys[node]
+        if key[0] == "register":
+            return self.old.bits.get((key[1], key[2]))
+        if key[0] == "port" and self.base.ports.get(key[1]) == "input":
+            return key[1]
+        return None
+
+    def base_fanout(self, net, limit):
+        """Logic nets of the base that read this net, or None past the limit."""
+        seen = set()
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            for instance, bit in self.old.loads.get(current, []):
+                if instance == "=":
+                    outputs = [bit]
+                elif instance in self.base.instances:
+                    cell_name, pins = self.base.instances[instance]
+                    outputs = [other for pin in self.library[cell_name].outputs
+                               if self.old.is_logic(instance, pin) for other in pins.get(pin, [])]
+                else:
+                    continue
+                for other in outputs:
+                    if other not in seen:
+                        seen.add(other)
+                        if len(seen) > limit:
+                            return None
+                        pending.append(other)
+        return seen
+
+    def rare_lookup(self, literal):
+        """A base net for a literal that random words seldom or never set:
+        searched among the nets behind its leaf of smallest fanout, with the
+        same leaves, and proved equal. Found inverted, it is kept for the
+        inverse and None returned."""
+        node = literal >> 1
+        if node == 0 or self.prover.command is None:
+            return None
+        if node not in self.rare:
+            self.rare[node] = None
+            support = self.support_nodes(node << 1)
+            if support and not any(leaf in self.prover.new_leaves for leaf in support):
+                best = None
+                for leaf in sorted(support)[:12]:
+                    net = self.leaf_net(leaf)
+                    if net is None:
+                        continue
+                    cone = self.base_fanout(net, 3000 if best is None else len(best))
+                    if cone is not None and (best is None or len(cone) < len(best)):
+                        best = cone
+                if best is not None:
+                    value = self.graph.value(node << 1)
+                    full = self.graph.full
+                    tried = 0
+                    for net in sorted(best):
+                        if net in self.forbidden or net not in self.old.driver:
+                            continue
+                        have = self.old.of(net)
+                        if self.graph.value(have) not in (value, full ^ value):
+                            continue
+                        if self.support_nodes(have, 20000) != support:
+                            continue
+                        phase = 0 if self.graph.value(have) == value else 1
+                        tried += 1
+                        if self.prover.prove_equal(have, (node << 1) | phase):
+                            self.rare[node] = (net, phase)
+                            self.summary["nets found by leaves"] += 1
+                            break
+                        if tried >= 6:
+                            break
+        found = self.rare[node]
+        if found is None or found[0] in self.forbidden:
+            return None
+        net, phase = found
+        return net if (literal & 1) == phase else None
 
     def order(self):
         """Base nets, each after the nets its driver reads."""
@@ -1275,6 +1385,7 @@ class Patch:
             # it carries there, since nets behind the roots carry new values
             self.base = edited
             self.old = view
+            self.rare = {}
             self.index = {}
             self.by_value = defaultdict(list)
             for net in self.order():
@@ -1286,6 +1397,7 @@ class Patch:
             edited = apply_edits(self.base, self.library, self.edits)
             self.base = edited
             self.old = View(edited, self.library, self.functions, self.graph, "edited")
+            self.rare = {}
             self.index = {}
             self.by_value = defaultdict(list)
             for net in self.order():
@@ -1304,7 +1416,8 @@ class Patch:
             before = len(self.added)
             source = None
             if self.method == "roots" and current is not None:
-                source = self.shannon(net)
+                lows = [(self.old.of(current), current)] if current in self.old.driver else []
+                source = self.shannon(net, lows)
             if source is None:
                 source = self.implement(net)
             self.endpoint_cost.append((name, bit, len(self.added) - before))
@@ -1715,6 +1828,10 @@ class Patch:
                 found[net] = inverted
             value = self.graph.value(candidate)
             if value in (0, self.graph.full):
+                if not by_literal.get(candidate) and not self.prover.reads_new(candidate):
+                    rare = self.rare_lookup(candidate)
+                    if rare is not None:
+                        found[rare] = inverted
                 continue
             for other in self.by_value.get(value, [])[:16]:
                 if other == candidate or other not in by_literal:
@@ -1789,11 +1906,13 @@ class Patch:
         self.sourced.update(source for pin, source in inputs)
         return net
 
-    def shannon(self, net):
+    def shannon(self, net, lows=None):
         """A net of the patched netlist that reads one new register, made in
-        the base from the net that it equals with that register at 0 and at
-        most two cells: n = q0 ? n0 : n1, with n1 = 0, 1, n0 & y or n0 | y for
-        a base net y, or n1 itself where the base has it."""
+        the base from a base net n0 and at most two cells: n = n0 & (q0 | y)
+        or n0 | (!q0 & y), or with y left out, where q0 is the new register at
+        its held value and y a base net or a copy of a patched one. n0 is
+        first what a base net carries after the edits so far (lows, given by
+        the caller), then the net's value with the new register held."""
         literal = self.new.of(net)
         self.near_patched = []
         support = self.new_support(literal)
@@ -1810,11 +1929,75 @@ class Patch:
         self.flip.memo = {}
         low = self.zero.of(net)
         high = self.flip.of(net)
-        low_net = self.carrier_of(low)
-        if low_net is None:
-            if os.environ.get("ECO_DEBUG"):
-                progress(f"shannon {net}: no base net for the low cofactor")
-            return None
+        tried_lows = set()
+        for given_low, given_net in list(lows or []) + [(low, None)]:
+            if given_low in tried_lows:
+                continue
+            tried_lows.add(given_low)
+            low_net = given_net if given_net is not None else self.carrier_of(given_low)
+            if low_net is None:
+                if os.environ.get("ECO_DEBUG"):
+                    progress(f"shannon {net}: no base net for the low cofactor")
+                continue
+            extra = self.extra_candidates(given_low, high)
+            result = self.shannon_with(net, literal, given_low, low_net, high, zero_cond, leaf,
+                                       given_low != low, extra)
+            if result is not None:
+                return result
+        return None
+
+    def extra_candidates(self, low, high):
+        """Base nets that read the leaves that the high cofactor reads and the
+        low one does not, and no others that it does not read: where the
+        term that the change adds may stand in the base."""
+        if high in (TRUE, FALSE):
+            return []
+        high_support = self.support_nodes(high, 20000)
+        low_support = self.support_nodes(low, 20000) if low not in (TRUE, FALSE) else set()
+        if high_support is None or low_support is None:
+            return []
+        extra = high_support - low_support - self.prover.new_leaves
+        if not extra or len(extra) > 400:
+            return []
+        best = None
+        best_leaf = None
+        for node in sorted(extra)[:12]:
+            leaf_net = self.leaf_net(node)
+            if leaf_net is None:
+                continue
+            cone = self.base_fanout(leaf_net, 3000 if best is None else len(best))
+            if cone is not None and (best is None or len(cone) < len(best)):
+                best, best_leaf = cone, leaf_net
+        if best is None:
+            return []
+        found = []
+        if os.environ.get("ECO_DEBUG"):
+            progress(f"  cone of {best_leaf}: " + " ".join(
+                f"{c}{'/F' if c in self.forbidden else ''}{'/nd' if c not in self.old.driver else ''}" for c in sorted(best)))
+        for candidate in [best_leaf] + sorted(best):
+            if candidate in self.forbidden or (candidate not in self.old.driver and candidate != best_leaf):
+                continue
+            have = self.old.of(candidate)
+            if have in (TRUE, FALSE):
+                continue
+            reads = self.support_nodes(have, 20000)
+            if os.environ.get("ECO_DEBUG") and reads is not None:
+                progress(f"  candidate {candidate}: reads {len(reads)}, extra missing {len(extra - reads)}, "
+                         f"outside {len(reads - high_support)} "
+                         f"{sorted(set(str(self.graph.keys[n][1]) for n in list(reads - high_support)[:5]))}")
+            # a few leaves more, such as a register's own output on its
+            # enable mux, may not matter where the low net is set: the proof
+            # decides
+            if reads is None or not extra <= reads or len(reads - high_support) > 4:
+                continue
+            found.append(have)
+            if len(found) >= 24:
+                break
+        if os.environ.get("ECO_DEBUG"):
+            progress(f"extra leaves {len(extra)}, fanout {len(best)}, candidates {len(found)}")
+        return found
+
+    def shannon_with(self, net, literal, low, low_net, high, zero_cond, leaf, edited, extra):
         graph = self.graph
         full = graph.full
         options = []
@@ -1822,11 +2005,71 @@ class Patch:
             options.append(("and", None))
         elif high == TRUE:
             options.append(("or", None))
-        else:
+        if edited:
+            options.append(("and", None))
+            options.append(("or", None))
+        if high not in (TRUE, FALSE):
             low_value, high_value = graph.value(low), graph.value(high)
-            # first the base nets that carry what the patched net's own
-            # inputs, and theirs, carry: the term that the change adds
+            if edited:
+                # the words of a low that reads the new register tell nothing
+                # here: every option goes to the proof, which checks words first
+                low_value, high_value = full, 0
+
+                def fits_and(value):
+                    return True
+
+                def fits_or(value):
+                    return True
+            else:
+                def fits_and(value):
+                    return not high_value & (full ^ low_value) and value & low_value == high_value
+
+                def fits_or(value):
+                    return not low_value & (full ^ high_value) and value | low_value == high_value
+            # first the base nets that read the leaves that only the changed
+            # value reads
+            for candidate in extra:
+                for other in (candidate, negate(candidate)):
+                    value = graph.value(other)
+                    if fits_and(value):
+                        options.append(("and", other))
+                    if fits_or(value):
+                        options.append(("or", other))
+            # then what the gates that read the new register combine it with,
+            # and the inputs of those terms: where the change adds its term
             near = []
+            cone = set()
+            pending = [net]
+            while pending and len(cone) < 6000:
+                current = pending.pop()
+                if current in cone:
+                    continue
+                cone.add(current)
+                pending.extend(self.patched_inputs(current))
+            register_literals = (leaf, negate(leaf))
+            level = []
+            for current in sorted(cone):
+                sources = self.patched_inputs(current)
+                if any(self.new.of(source) in register_literals for source in sources):
+                    level.extend(source for source in sources if self.new.of(source) not in register_literals)
+            seen_sources = set()
+            for _ in range(3):
+                following = []
+                for source in level:
+                    if source in seen_sources:
+                        continue
+                    seen_sources.add(source)
+                    following.extend(self.patched_inputs(source))
+                    term = self.new.of(source)
+                    if term in (TRUE, FALSE) or self.prover.reads_new(term):
+                        continue
+                    self.near_patched.append((source, term))
+                    for candidate in (term, negate(term)):
+                        if self.lookup(candidate) is not None:
+                            near.append(candidate)
+                level = following
+            # then the base nets that carry what the patched net's own
+            # inputs, and theirs, carry
             level = [net]
             for _ in range(3):
                 following = []
@@ -1843,40 +2086,47 @@ class Patch:
                 level = following
             for candidate in near:
                 value = graph.value(candidate)
-                if not high_value & (full ^ low_value) and value & low_value == high_value:
+                if fits_and(value):
                     options.append(("and", candidate))
-                if not low_value & (full ^ high_value) and value | low_value == high_value:
+                if fits_or(value):
                     options.append(("or", candidate))
-            for kind, fits in (("and", lambda v: v & low_value == high_value),
-                               ("or", lambda v: v | low_value == high_value)):
-                if kind == "and" and high_value & (full ^ low_value):
-                    continue
-                if kind == "or" and low_value & (full ^ high_value):
-                    continue
-                found = 0
-                for value, literals in self.by_value.items():
-                    for inverted, candidate in ((False, value), (True, full ^ value)):
-                        if not fits(candidate):
-                            continue
-                        for other in literals[:2]:
-                            if self.index.get(other) not in self.forbidden:
-                                options.append((kind, negate(other) if inverted else other))
-                                found += 1
-                    if found >= 8:
-                        break
-        # then the patched nets themselves, copied into the base
-        if high not in (TRUE, FALSE):
+            if not edited:
+                for kind, fits in (("and", fits_and), ("or", fits_or)):
+                    if kind == "and" and high_value & (full ^ low_value):
+                        continue
+                    if kind == "or" and low_value & (full ^ high_value):
+                        continue
+                    found = 0
+                    for value, literals in self.by_value.items():
+                        for inverted, candidate in ((False, value), (True, full ^ value)):
+                            if not fits(candidate):
+                                continue
+                            for other in literals[:2]:
+                                if self.index.get(other) not in self.forbidden:
+                                    options.append((kind, negate(other) if inverted else other))
+                                    found += 1
+                        if found >= 8:
+                            break
+            # then the patched nets themselves, copied into the base
             for source, term in self.near_patched:
                 for inverted, candidate in ((False, term), (True, negate(term))):
                     value = graph.value(candidate)
-                    if not high_value & (full ^ low_value) and value & low_value == high_value:
+                    if fits_and(value):
                         options.append(("and", ("patched", source, inverted)))
-                    if not low_value & (full ^ high_value) and value | low_value == high_value:
+                    if fits_or(value):
                         options.append(("or", ("patched", source, inverted)))
         if os.environ.get("ECO_DEBUG"):
             progress(f"shannon {net}: high {'const' if high in (TRUE, FALSE) else 'logic'}, "
-                     f"{len(options)} options")
+                     f"{'edited low, ' if edited else ''}{len(options)} options")
+        tried = 0
+        seen_options = set()
         for kind, other in options:
+            if (kind, other) in seen_options:
+                continue
+            seen_options.add((kind, other))
+            tried += 1
+            if tried > 120:
+                break
             patched_source = None
             if isinstance(other, tuple):
                 patched_source = other
@@ -1914,13 +2164,23 @@ class Patch:
             self.offer(literal, result)
             self.built[net] = result
             self.summary["roots made by two cases"] += 1
+            if edited:
+                self.summary["roots made on an edited net"] += 1
             return result
         return None
 
     def substitute(self, net, targets, forbidden):
         self.forbidden = forbidden - {target for target, inverted in targets}
         before = len(self.added)
-        source = self.shannon(net)
+        lows = []
+        plain = [target for target, inverted in targets if not inverted]
+        if plain:
+            # what the target carries once the edits so far are made: it may
+            # already read the new register through roots before it
+            edited = View(apply_edits(self.base, self.library, self.edits), self.library,
+                          self.functions, self.graph, "edited")
+            lows.append((edited.of(plain[0]), plain[0]))
+        source = self.shannon(net, lows)
         if source is None:
             source = self.implement(net)
         cost = len(self.added) - before
