@@ -454,6 +454,77 @@ global_connect
 check_placement
 
 # ----------------------------------------------------------------------------
+# Threshold swaps on the paths that still miss
+# ----------------------------------------------------------------------------
+
+# The changed logic lengthens base paths whose cells repair may not touch. A
+# cell of the same function and footprint at the lower threshold keeps its
+# place, pins and wires, so on the routed and extracted layout the
+# combinational cells of each path that misses setup by less than a margin
+# go to SLVT, a few rounds over, and a swap that costs a hold path its margin
+# is taken back. The margin covers the difference between this extraction and
+# sign-off's (on the base, sign-off read 5 ps more setup slack than this).
+if {![info exists ::env(RCX_RULES)] || ![file exists $::env(RCX_RULES)]} {
+    utl::error FLW 84 "no extraction rules (RCX_RULES) for the threshold swaps"
+}
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+proc vt_twin {name} {
+    if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> stem]} { return "${stem}_ASAP7_75t_SL" }
+    return ""
+}
+
+proc path_cells {paths} {
+    set found {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            foreach cell [get_cells -quiet -of_objects $pin] { dict set found [get_full_name $cell] $cell }
+        }
+    }
+    return $found
+}
+
+set swapped {}
+set setup_floor 10.0
+set hold_floor 5.0
+for {set round 1} {$round <= 8} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 3000 -endpoint_path_count 1 -slack_max $setup_floor]
+    if {![llength $paths]} break
+    set count 0
+    dict for {name cell} [path_cells $paths] {
+        if {[dict exists $swapped $name]} continue
+        set master [get_property $cell ref_name]
+        if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram)} $master]} continue
+        set twin [vt_twin $master]
+        if {$twin eq ""} continue
+        set target [lindex [get_lib_cells -quiet */$twin] 0]
+        if {$target eq ""} continue
+        replace_cell $cell $target
+        dict set swapped $name $master
+        incr count
+    }
+    set worst [sta::worst_slack -max]
+    utl::info FLW 81 "threshold round $round: [llength $paths] endpoints under the margin, $count cells to SLVT, worst setup slack [format %.1f $worst]"
+    if {!$count} break
+}
+for {set round 1} {$round <= 4} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 3000 -endpoint_path_count 1 -slack_max $hold_floor]
+    set count 0
+    dict for {name cell} [path_cells $paths] {
+        if {![dict exists $swapped $name]} continue
+        set master [dict get $swapped $name]
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        dict unset swapped $name
+        incr count
+    }
+    utl::info FLW 82 "hold round $round: $count swaps taken back"
+    if {!$count} break
+}
+utl::info FLW 83 "[dict size $swapped] cells swapped to SLVT"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
 # Figures and hand-off
 # ----------------------------------------------------------------------------
 
