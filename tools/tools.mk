@@ -155,7 +155,7 @@ $(ECO_GDS): $(BUILD)/eco/synth/$(DESIGN).v $(ECO_BASE) $(ECO_SCRIPTS) $(CURDIR)/
 	    ECO_CHAINS=$(dir $(ECO_BASE))4_scan_chains.txt \
 	    $(ECO_STEPS) run RUN_SCRIPT=$(CURDIR)/flow/eco/apply.tcl RUN_LOG_NAME_STEM=eco_apply \
 	    > $(ECO_WORK)/apply.log 2>&1 || { tail -20 $(ECO_WORK)/apply.log; exit 1; }
-	grep -E 'FLW-00(7[5-9]|80)|worst slack|violations are left' $(ECO_WORK)/apply.log
+	grep -E 'FLW-00(7[5-9]|8[0-3])|worst slack|violations are left' $(ECO_WORK)/apply.log
 	$(ECO_STEPS) do-6_final.sdc do-6_report do-gds > $(ECO_WORK)/final.log 2>&1 \
 	    || { tail -20 $(ECO_WORK)/final.log; exit 1; }
 	test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.v && test -s $@
