@@ -124,7 +124,7 @@ they differ, without failing, because the views must follow the layout they were
 the base revision of run signoff-base every check passed, and the RTL and the layout have the same
 1,183 ports. A clean build takes about 50 s to 90 s, most of it in the two timing models and the
 check. The runs, their step times and a failing case are recorded in
-runs/views-base.rst. On the ECO revision of run eco-roots every check passed as well (section 9).
+runs/views-base.rst. On the ECO revision of run eco-cofactor every check passed as well (section 9).
 
 3 Clocks
 ========
@@ -337,41 +337,46 @@ ECO       when set, a store that hits a clean writable page (dok at 0) is answer
 ========  ===================================================================================
 
 The ports, the pin shapes and the pin order are the same in both revisions: the ECO layout is
-the routed base with the change made by netlist edits (run eco-roots, runs/eco-roots.rst), and
-sign-off's frozen check keeps ports, pins, pin order, outline and clock tree. The pin files that
-``make views`` and ``make views-eco`` write are identical. Seven registers are added, each on an
-existing clock leaf and in an existing scan chain, which then grows by one or two flops:
+the routed base with the change made by netlist edits (run eco-cofactor, runs/eco-cofactor.rst),
+and sign-off's frozen check keeps ports, pins, pin order, outline and clock tree. The pin files
+that ``make views`` and ``make views-eco`` write are identical. Seven registers are added, each
+on an existing clock leaf and in an existing scan chain, which then grows by one or two flops:
 
 =============================================  =========  ====================================
 Register                                       Chain      After
 =============================================  =========  ====================================
-u_apb.u_regs.ctrl_dirty_enable (CTRL bit 3)    4          u_apb.u_regs.count[6][28]
-u_l2.t2_dirty, u_l2.t3_dirty                   5          u_missq.ls_fill_vpn[23]
-u_pipe0.s1_dirty, u_pipe0.s2_dirty             7          u_l2.t4_way[0], u_pipe0.s4_pc_hash[3]
-u_pipe1.s1_dirty                               13         u_pipe1.s2_valid
-u_pipe1.s2_dirty                               9          u_l2.f_size
+u_apb.u_regs.ctrl_dirty_enable (CTRL bit 3)    4          u_apb.u_regs.count[3][31]
+u_l2.t2_dirty                                  5          u_missq.ls_fill_vpn[27]
+u_l2.t3_dirty                                  6          u_repl.copy_signature[1][4]
+u_pipe0.s1_dirty                               14         u_pipe0.s4_base_tag[2]
+u_pipe0.s2_dirty, u_pipe1.s2_dirty             9          u_pipe1.s2_vpn[28], u_pipe1.s2_vpn[17]
+u_pipe1.s1_dirty                               13         u_l1.touch1_entry[4]
 =============================================  =========  ====================================
 
 The chain files of the two revisions differ in those places only, and the shift check passes on
-both. The views of the ECO revision (run eco-roots' layout) pass the same eleven checks as the
-base's. Their port timing differs from the base's as the following table shows, as slack in ps
-at the slow corner (setup) and the fast corner (hold), worst pin of each group:
+both. Inside the block the ECO revision has 1,286 more SLVT cells than the base (the threshold
+swaps of its layout step); they change no port, pin or wire. The views of the ECO revision
+(run eco-cofactor's layout, ``make views-eco`` in the working checkout) pass the same eleven
+checks as the base's. Their port timing differs from the base's as the following table shows,
+as slack in ps at the slow corner (setup) and the fast corner (hold), worst pin of each group:
 
 ==============  ==================  ==================  ==================  ==================
 Group           Setup, base         Setup, ECO          Hold, base          Hold, ECO
 ==============  ==================  ==================  ==================  ==================
-east inputs     245.2               182.3               14.1                14.7
-east outputs    209.3               206.5               31.7                31.1
-west inputs     250.0               244.3               15.6                15.4
-west outputs    255.6               245.8               42.9                45.7
-maint inputs    176.0               176.1               9.3                 9.8
-macro inputs    175.4               139.2               17.7                17.7
+east inputs     245.2               187.4               14.1                14.1
+east outputs    209.3               209.2               31.7                31.7
+west inputs     250.0               250.0               15.6                15.6
+west outputs    255.6               255.4               42.9                42.9
+maint inputs    176.0               176.0               9.3                 9.3
+macro inputs    175.4               157.4               17.7                17.7
 ==============  ==================  ==================  ==================  ==================
 
-The ECO layout misses setup inside the block by 141 ps at SS (run eco-roots, section 5), on paths
-from the prefetch buffer into the replacement unit and the L2 fill registers; no port path is
-among them. Its timing models are written as for the base, and a parent that uses them should
-know that the block's own internal paths do not meet 850 MHz at SS in that revision.
+The east inputs lose 58 ps of setup slack (worst pin ls1_req_valid): the capture enable of
+pipe 1's S1 registers, which that pin drives, now also drives the input mux of the new S1 dirty
+register (eco_cell_167), so its first gate is slower. The macro inputs lose 18 ps. Every other group moves
+by less than 1 ps. Inside the block the ECO revision meets setup at SS with +33.6 ps and hold at
+FF with +9.5 ps on sign-off's timing of run eco-cofactor's layout (runs/eco-cofactor.rst,
+section 5).
 
 10 Typical-only SRAM views
 ==========================
