@@ -46,6 +46,9 @@ ir-grid                power, ir, slack  +179.1    0.0       +10.2     5 tracks 
 signoff-base, clean    whole sign-off    +179.1    0.0       +10.2     5 tracks on 5 edges        0        8,213
 eco                    ECO route         +30.5     0.0       +10.0     not taken                  518      not taken
 eco-roots              whole sign-off    -141.3    -37,700   +10.6     not taken                  0        8,270
+eco-cofactor           sign-off groups   +33.6     0.0       +9.5      not taken                  0        8,224
+release-1.0, base      whole sign-off    +179.1    0.0       +10.2     5 tracks on 5 edges        0        8,213
+release-1.0, ECO       whole sign-off    +33.6     0.0       +9.5      not taken                  0        8,224
 =====================  ================  ========  ========  ========  =========================  =======  ===========
 
 The trial run fp-l1-32-trial stood on the plan's outline of 191.214 um x
@@ -63,6 +66,12 @@ the macro spacing was mended (route-l1-24.rst, section 2.3). Pass 5 is the
 layout that ``make final`` built before the power via stack was mended. Pass 6
 is the layout of the current commit, and its figures are those of the whole
 sign-off run (signoff-l1-24.rst).
+
+The rows from eco on give sign-off's figures on extracted wires (setup at SS in the functional
+mode, hold at FF), except run eco's, whose record says how it was timed. DRC is the router's
+count, overflow that at the end of global routing ('not taken' where the run did not record
+it), and area the standard-cell area that sign-off's placement group reports. The release
+rows come from ``make signoff`` on a clean clone of commit 421a688 (``release-1.0.rst``).
 
 2 Size parameter
 ================
@@ -123,6 +132,13 @@ Each run that decided something has a record of its own:
   each round proved by the equivalence checker, and runs the ECO revision's
   whole sign-off: SIGNOFF OPEN, with setup (-141 ps) and the added-cell goal
   (1,245 against 150) open. Its picture is in ``eco-roots/``.
+* ``eco-cofactor.rst`` carries it a third time, with 88 cells of edits proved
+  in one round, and swaps the cells of the paths that still miss to SLVT on
+  the routed layout: 111 cells added, setup +33.6 ps at sign-off. Its picture
+  is in ``eco-cofactor/``.
+* ``release-1.0.rst`` is ``make signoff`` on a clean clone of commit 421a688:
+  both revisions built to GDS, both sign-off runs SIGNOFF PASS, the own
+  checks and the views of both passed.
 
 4 Reproduction
 ==============

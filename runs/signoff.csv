@@ -19,17 +19,17 @@ parsley_dtlb,wire_length_um,509934
 parsley_dtlb_eco,bench_l2_slots_per_cycle,1
 parsley_dtlb_eco,bench_ptt_hit_latency,4
 parsley_dtlb_eco,bench_translations_per_cycle,2
-parsley_dtlb_eco,cell_area_um2,8270.08
+parsley_dtlb_eco,cell_area_um2,8223.7
 parsley_dtlb_eco,core_area_um2,27946.8
 parsley_dtlb_eco,die_area_um2,28679.9
 parsley_dtlb_eco,die_aspect,1.29583
 parsley_dtlb_eco,excepted_endpoints,1416
 parsley_dtlb_eco,exceptions,14
-parsley_dtlb_eco,hold_slack_ns,0.010634
+parsley_dtlb_eco,hold_slack_ns,0.009523
 parsley_dtlb_eco,max_delays_ns,1.176
 parsley_dtlb_eco,period_ns,1.176
-parsley_dtlb_eco,power_mw,72.6586
-parsley_dtlb_eco,setup_slack_ns,-0.141347
-parsley_dtlb_eco,synth_cells,45464
+parsley_dtlb_eco,power_mw,72.6055
+parsley_dtlb_eco,setup_slack_ns,0.033611
+parsley_dtlb_eco,synth_cells,45638
 parsley_dtlb_eco,timed_endpoints,42544
-parsley_dtlb_eco,wire_length_um,536203
+parsley_dtlb_eco,wire_length_um,512675

@@ -11,51 +11,52 @@ level `parsley_dtlb`.
 
 ## Status
 
-Release 1.0 is **not made**. The base revision is signed off. The ECO revision is built on the
-routed base, proved equal to its RTL and signed off with two items open. The release run, `make
-signoff` on a clean checkout building and signing off both revisions, has not been run. The
-figures below name their run; the newest come from the working checkout at commit ae629ec.
+**Release 1.0 is made at commit 421a688.** `make signoff` on a clean clone of that commit, with an
+empty build folder, built both revisions from the RTL to GDS, ran the sign-off command on both
+configurations and the project's own checks, and wrote and checked the hand-off views of both:
+14 of 14 steps passed in 1 h 43 min ([runs/release-1.0.rst](runs/release-1.0.rst)). Every
+figure below comes from that run unless it names another.
 
-- Base revision: **signed off**. `make signoff` on a clean clone of commit 74b3860 built it from
-  the RTL to GDS and the sign-off command gave `SIGNOFF PASS parsley_dtlb` with 27 groups passed,
-  and the project's own checks passed ([runs/signoff-base.rst](runs/signoff-base.rst)). Its views
-  pass their eleven checks ([runs/views-base.rst](runs/views-base.rst)).
-- ECO revision (hardware dirty-state update, CTRL bit 3, level `parsley_dtlb_eco`): `make eco`
-  carried it into the routed base by netlist edits that the equivalence checker proved equal to
-  the resynthesized ECO netlist, register by register, before any layout work
-  ([runs/eco-roots.rst](runs/eco-roots.rst)). The whole sign-off of
-  `signoff/parsley_dtlb_eco.toml` on that layout, in the working checkout at commit ae629ec, gave
-  `SIGNOFF OPEN parsley_dtlb_eco` with 27 groups passed (equiv, rtl, frozen, routing, DRC, LVS,
-  drop, bench, gate-level simulation and mutants among them) and two open, each a row of
-  [signoff/pending](signoff/pending):
-  - setup at SS in the functional mode misses by 141 ps on 585 endpoints, on paths from the
-    prefetch buffer through new cells of the L2's take decision into the replacement unit;
-  - 1,245 cells are added against the goal of 150 (646 removed, none moved against 300).
+- Base revision (level `parsley_dtlb`): `SIGNOFF PASS parsley_dtlb`, 28 groups passed. Its own
+  checks (floorplan, placed-netlist equivalence, reset X on the RTL and the final netlist, scan
+  shift, clock insertion and skew, SLVT share) and its views' eleven checks passed.
+- ECO revision (hardware dirty-state update, CTRL bit 3, level `parsley_dtlb_eco`):
+  `SIGNOFF PASS parsley_dtlb_eco`, 29 groups passed, equiv, rtl, frozen, routing, DRC, LVS,
+  drop, bench, gate-level simulation and mutants among them. `make eco` carried the change into
+  the routed base by 88 cells of netlist edits, which the equivalence checker proved equal to
+  the resynthesized ECO netlist, register by register, before any layout work; the layout step
+  added 111 cells in all, moved none and swapped 1,286 cells of the paths that still missed to
+  the SLVT cell of the same footprint ([runs/eco-cofactor.rst](runs/eco-cofactor.rst)). Its scan
+  shift check passes on its 16 chains, its views pass the same eleven checks as the base's, and
+  its pin order and pin shapes are the base's ([doc/integration.rst](doc/integration.rst),
+  section 9). The PTT and L1 hit paths keep at least +236.9 ps and +93.1 ps of setup slack at SS
+  (base +385.5 ps and +198.2 ps), above the 60 ps that the plan kept for the change (`make
+  eco-paths` on the same layout in the working checkout, run eco-cofactor, section 4).
+- [signoff/pending](signoff/pending) is empty.
 
-  These are the best figures of the attempts so far ([runs/eco-roots.rst](runs/eco-roots.rst),
-  section 1; the first is [runs/eco.rst](runs/eco.rst)). The
-  ECO's scan shift check passes on its 16 chains, its views pass the same eleven checks as the
-  base's, and its pin order and pin shapes are the base's. The PTT and L1 hit paths keep at least
-  +402.6 ps and +87.0 ps of setup slack at SS (base +385.5 ps and +198.2 ps), above the 60 ps
-  that the plan kept for the change ([doc/integration.rst](doc/integration.rst), section 9).
+Earlier ECO attempts and what each missed are in [runs/eco.rst](runs/eco.rst) and
+[runs/eco-roots.rst](runs/eco-roots.rst).
 
 Open:
 
-- ECO setup and size, as above. The next step is to make the prefetch-buffer and replacement
-  roots of a base net and one cell, as the L2 hit roots are, which removes most of the copied
-  logic and its delay ([runs/eco-roots.rst](runs/eco-roots.rst), section 6).
-- The release run from a clean checkout, with both revisions, and the README's release 1.0.
 - Global routing of the base ends with 5 tracks of overflow on single edges after the fixes of
   [runs/ir-grid.rst](runs/ir-grid.rst), section 3; detailed routing clears them.
-- Mutants 28, 92 and 105 survive in the base's check, with reasons in
-  [tb/README.rst](tb/README.rst), section 7; the ECO revision's check catches 30 of 30 and 18 of
-  20 (run eco-roots).
+- Mutant 28 survives in the base's check (all mutants, 29 of 30) and mutants 92 and 105 in its
+  control set (18 of 20), with reasons in [tb/README.rst](tb/README.rst), section 7; the ECO
+  revision's check catches 30 of 30 and 18 of 20 (survivors 92 and 110 of its control set).
+- `make signoff` runs the SLVT share and the clock report on the base layout only. The ECO's
+  SLVT share, 4.3%, was measured by `scripts/slvt_share.tcl` on the same layout in the working
+  checkout (run eco-cofactor); its clock tree is the base's with seven more sinks, which sign-off's
+  clocks group timed (skew 24 ps, latency 208 ps).
+- Figures that rest on the kit's typical-only SRAM views are estimates
+  ([doc/integration.rst](doc/integration.rst), section 10).
 
 ## Targets and results
 
-The following table gives the targets of the specification against the measured results of run
-`signoff-base` (commit 74b3860), at SS 0.63 V 100 C for setup and FF for hold, with extracted
-parasitics and 5% OCV. Figures that rest on the typical-only SRAM views are estimates.
+The following table gives the targets of the specification against the measured results of the
+base revision in the release run (commit 421a688), at SS 0.63 V 100 C for setup and FF for hold,
+with extracted parasitics and 5% OCV. The base's figures equal those of run `signoff-base`
+(commit 74b3860). Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -76,22 +77,24 @@ parasitics and 5% OCV. Figures that rest on the typical-only SRAM views are esti
 | Size | about 50,000 placed cells | 56,394 placed | sign-off `placement` |
 | DRC, LVS | no errors beyond a stock block's | 0 beyond stock, pass | sign-off `drc`, `lvs` |
 | Coverage | 90% lines and branches | 99.2% and 98.5% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (29 of 30 with the next commit's bench) | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
 
-The ECO revision's results against the same targets, from run `eco-roots` (working checkout,
-commit ae629ec), where they differ from the base's or where the ECO adds a target:
+The ECO revision's results against the same targets, from the same release run, where they
+differ from the base's or where the ECO adds a target:
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS | setup slack **-141 ps** (func, 585 endpoints, open), +558 ps (shift) | sign-off `slack` |
-| Hold | met at FF | +10.6 ps | sign-off `slack` |
-| ECO size | at most 150 cells added, 300 moved | **1,245 added** (open), 646 removed, 0 moved | sign-off `frozen`, goal `cells_added` |
+| Clock | 850 MHz (1.176 ns) at SS | setup slack +33.6 ps (func), +557 ps (shift) | sign-off `slack` |
+| Hold | met at FF | +9.5 ps | sign-off `slack` |
+| ECO size | at most 150 cells added, 300 moved | 111 added, 8 removed, 0 moved, 1,286 resized (threshold swaps) | sign-off `frozen`, goals `cells_added`, `cells_moved` |
 | Frozen base | ports, pins, pin order, outline, clock tree kept | kept; 7 new flops on existing leaves | sign-off `frozen` |
 | Equivalence | ECO netlist equal to the changed RTL | proved | sign-off `equiv`, `rtl` |
-| Hit-path slack kept for the ECO | 60 ps | PTT +402.6 ps, L1 +87.0 ps (worst pipe) | `make eco-paths` |
+| Hit-path slack kept for the ECO | 60 ps | PTT +236.9 ps, L1 +93.1 ps (worst pipe) | `make eco-paths` (run eco-cofactor) |
 | Full scan | all flops on chains | 16 chains, 9,799 flops; shift check passes | `make eco-scan-check` |
+| SLVT share | 35% | 4.3% | `scripts/slvt_share.tcl` (run eco-cofactor) |
+| Clock skew, insertion | 80 ps, 350 ps | 24 ps, 208 ps (sign-off) | sign-off `clocks` |
 | Static IR drop | 3% per rail | 0.98% VDD, 1.06% VSS | sign-off `ir` |
-| Size | about 50,000 placed cells | 56,993 placed | sign-off `placement` |
+| Size | about 50,000 placed cells | 56,497 placed | sign-off `placement` |
 | DRC, LVS | no errors beyond a stock block's | 0 beyond stock, pass | sign-off `drc`, `lvs` |
 | Coverage | 90% lines and branches | 99.2% and 98.5% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
@@ -110,7 +113,7 @@ and ends with a count of passed and failed steps.
 Other targets: `make synth`, `make eco-synth` (the ECO revision, from the sources that
 `make eco-src` patches into `build/eco/src/`), `make eco` (the ECO revision carried into the
 routed base database that `ECO_BASE` names, by netlist edits), `make eco-scan-check` and
-`make eco-paths` (its scan chains and hit paths, [runs/eco-roots.rst](runs/eco-roots.rst)), `make floorplan`, `make place`, `make check-floorplan`, `make equiv`,
+`make eco-paths` (its scan chains and hit paths, [runs/eco-cofactor.rst](runs/eco-cofactor.rst)), `make floorplan`, `make place`, `make check-floorplan`, `make equiv`,
 `make outline`, `make resize`, `make cts`, `make grt`, `make route`, `make final` (the GDS),
 `make scan-check`, `make clock-report`, `make slvt-share`, `make model` (the Murphi models, outside
 CI), and `make signoff`, which builds everything from a clean checkout to GDS and runs the sign-off
