@@ -167,7 +167,7 @@ $(ECO_SRC)/patched: $(ECO_DIR)/src.sha
 # The ECO layout carries the resynthesized change into the routed base by
 # netlist edits. eco-scan-check shifts through its chains, and eco-paths
 # gives the slack of the PTT and L1 hit paths on the base and on it.
-.PHONY: eco eco-scan-check eco-paths
+.PHONY: eco eco-scan-check eco-paths eco-clock-report eco-slvt-share
 
 eco: eco-synth
 	$(MAKE) --no-print-directory $(ECO_GDS)
@@ -175,6 +175,13 @@ eco: eco-synth
 eco-scan-check: $(ECO_RESULTS)/6_final.v
 	scripts/scan_shift_check.sh $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/4_scan_chains.txt \
 	    --work $(ECO_DIR)/scan_shift_check
+
+# the base's clock and threshold checks on the ECO layout
+eco-clock-report: $(ECO_GDS)
+	scripts/clock_report.sh $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef --work $(ECO_DIR)/clock_report
+
+eco-slvt-share: $(ECO_GDS)
+	SLVT_DESIGN=$(ECO_RESULTS)/6_final.def tools/layout.sh scripts/slvt_share.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -232,6 +239,7 @@ signoff:
 	@passed=0; failed=0; \
 	for step in final signoff-run check-floorplan equiv reset-check reset-check-netlist \
 	            scan-check clock-report slvt-share eco signoff-run-eco eco-scan-check \
+	            eco-clock-report eco-slvt-share \
 	            views views-eco; do \
 	    echo "==== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
