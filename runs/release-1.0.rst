@@ -140,9 +140,10 @@ The bench goals are translations per cycle, the PTT hit latency and L2 lookups p
 6 What the run does not cover
 =============================
 
-* The own clock report and SLVT share run on the base only in ``make signoff``; the ECO's SLVT
-  share (4.3%) was measured by ``scripts/slvt_share.tcl`` on the same ECO layout in the working
-  checkout (run eco-cofactor), and its clock tree is the base's with seven more sinks, which
-  sign-off's clocks group timed.
+* The own clock report and SLVT share ran on the base only in this run's ``make signoff``. The
+  commit after the release adds ``make eco-clock-report`` and ``make eco-slvt-share`` to it; they
+  were run by hand in the working checkout on the ECO layout, which is byte for byte this run's:
+  insertion 235.5 ps and skew 47.1 ps at SS over all sinks and macros (155.2 ps and 30.0 ps at
+  FF), SLVT share 4.3%, both pass.
 * The figures that rest on the typical-only SRAM views are estimates (integration notes,
   section 10).

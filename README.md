@@ -44,10 +44,11 @@ Open:
 - Mutant 28 survives in the base's check (all mutants, 29 of 30) and mutants 92 and 105 in its
   control set (18 of 20), with reasons in [tb/README.rst](tb/README.rst), section 7; the ECO
   revision's check catches 30 of 30 and 18 of 20 (survivors 92 and 110 of its control set).
-- `make signoff` runs the SLVT share and the clock report on the base layout only. The ECO's
-  SLVT share, 4.3%, was measured by `scripts/slvt_share.tcl` on the same layout in the working
-  checkout (run eco-cofactor); its clock tree is the base's with seven more sinks, which sign-off's
-  clocks group timed (skew 24 ps, latency 208 ps).
+- The release run's `make signoff` ran the SLVT share and the clock report on the base layout
+  only. The next commit adds `make eco-clock-report` and `make eco-slvt-share` to `make signoff`;
+  they were run by hand in the working checkout on the ECO layout that is byte for byte the
+  release's (insertion 235.5 ps and skew 47.1 ps at SS over all sinks and macros, SLVT 4.3%,
+  both pass), but no whole `make signoff` has run with them yet.
 - Figures that rest on the kit's typical-only SRAM views are estimates
   ([doc/integration.rst](doc/integration.rst), section 10).
 
@@ -91,8 +92,8 @@ differ from the base's or where the ECO adds a target:
 | Equivalence | ECO netlist equal to the changed RTL | proved | sign-off `equiv`, `rtl` |
 | Hit-path slack kept for the ECO | 60 ps | PTT +236.9 ps, L1 +93.1 ps (worst pipe) | `make eco-paths` (run eco-cofactor) |
 | Full scan | all flops on chains | 16 chains, 9,799 flops; shift check passes | `make eco-scan-check` |
-| SLVT share | 35% | 4.3% | `scripts/slvt_share.tcl` (run eco-cofactor) |
-| Clock skew, insertion | 80 ps, 350 ps | 24 ps, 208 ps (sign-off) | sign-off `clocks` |
+| SLVT share | 35% | 4.3% | `make eco-slvt-share`, by hand after the release run |
+| Clock skew, insertion | 80 ps, 350 ps | 24 ps, 208 ps (sign-off); 47.1 ps, 235.5 ps at SS over all sinks and macros | sign-off `clocks`; `make eco-clock-report`, by hand after the release run |
 | Static IR drop | 3% per rail | 0.98% VDD, 1.06% VSS | sign-off `ir` |
 | Size | about 50,000 placed cells | 56,497 placed | sign-off `placement` |
 | DRC, LVS | no errors beyond a stock block's | 0 beyond stock, pass | sign-off `drc`, `lvs` |
