@@ -114,7 +114,7 @@ and ends with a count of passed and failed steps.
 Other targets: `make synth`, `make eco-synth` (the ECO revision, from the sources that
 `make eco-src` patches into `build/eco/src/`), `make eco` (the ECO revision carried into the
 routed base database that `ECO_BASE` names, by netlist edits), `make eco-scan-check` and
-`make eco-paths` (its scan chains and hit paths, [runs/eco-cofactor.rst](runs/eco-cofactor.rst)), `make floorplan`, `make place`, `make check-floorplan`, `make equiv`,
+`make eco-paths` (its scan chains and hit paths, [runs/eco-cofactor.rst](runs/eco-cofactor.rst)), `make eco-clock-report` and `make eco-slvt-share` (the base's clock and threshold checks on it), `make floorplan`, `make place`, `make check-floorplan`, `make equiv`,
 `make outline`, `make resize`, `make cts`, `make grt`, `make route`, `make final` (the GDS),
 `make scan-check`, `make clock-report`, `make slvt-share`, `make model` (the Murphi models, outside
 CI), and `make signoff`, which builds everything from a clean checkout to GDS and runs the sign-off
