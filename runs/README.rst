@@ -49,6 +49,10 @@ eco-roots              whole sign-off    -141.3    -37,700   +10.6     not taken
 eco-cofactor           sign-off groups   +33.6     0.0       +9.5      not taken                  0        8,224
 release-1.0, base      whole sign-off    +179.1    0.0       +10.2     5 tracks on 5 edges        0        8,213
 release-1.0, ECO       whole sign-off    +33.6     0.0       +9.5      not taken                  0        8,224
+release-1.0 rerun,     whole sign-off    +179.1    0.0       +10.2     5 tracks on 5 edges        0        8,213
+94d0293, base
+release-1.0 rerun,     whole sign-off    +33.6     0.0       +9.5      not taken                  0        8,224
+94d0293, ECO
 =====================  ================  ========  ========  ========  =========================  =======  ===========
 
 The trial run fp-l1-32-trial stood on the plan's outline of 191.214 um x
@@ -71,7 +75,8 @@ The rows from eco on give sign-off's figures on extracted wires (setup at SS in 
 mode, hold at FF), except run eco's, whose record says how it was timed. DRC is the router's
 count, overflow that at the end of global routing ('not taken' where the run did not record
 it), and area the standard-cell area that sign-off's placement group reports. The release
-rows come from ``make signoff`` on a clean clone of commit 421a688 (``release-1.0.rst``).
+rows come from ``make signoff`` on a clean clone of commit 421a688 (``release-1.0.rst``), the
+rerun rows from the same on a clean clone of commit 94d0293 (same record, section 7).
 
 2 Size parameter
 ================
@@ -138,7 +143,8 @@ Each run that decided something has a record of its own:
   is in ``eco-cofactor/``.
 * ``release-1.0.rst`` is ``make signoff`` on a clean clone of commit 421a688:
   both revisions built to GDS, both sign-off runs SIGNOFF PASS, the own
-  checks and the views of both passed.
+  checks and the views of both passed. Its section 7 records the same on
+  commit 94d0293, with the ECO's own clock report and SLVT share added.
 
 4 Reproduction
 ==============

@@ -141,9 +141,33 @@ The bench goals are translations per cycle, the PTT hit latency and L2 lookups p
 =============================
 
 * The own clock report and SLVT share ran on the base only in this run's ``make signoff``. The
-  commit after the release adds ``make eco-clock-report`` and ``make eco-slvt-share`` to it; they
-  were run by hand in the working checkout on the ECO layout, which is byte for byte this run's:
-  insertion 235.5 ps and skew 47.1 ps at SS over all sinks and macros (155.2 ps and 30.0 ps at
-  FF), SLVT share 4.3%, both pass.
+  commit after the release adds ``make eco-clock-report`` and ``make eco-slvt-share`` to it; the
+  whole run of section 7 ran them on the ECO layout, which is byte for byte this run's.
 * The figures that rest on the typical-only SRAM views are estimates (integration notes,
   section 10).
+
+7 Second whole run, with the ECO's own clock and threshold checks
+=================================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran again on a clean clone of commit 94d0293 (the release
+commit plus the two new ``make signoff`` steps and the documents) with an empty build folder and
+an empty ``HOME``, beside the lock folder. All 16 steps passed, in 1 h 02 min 29 s of wall time on
+this machine, with a largest resident set of 9.5 GB (``/usr/bin/time -v``). Excerpt of its log::
+
+    SIGNOFF PASS parsley_dtlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS parsley_dtlb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    [INFO FLW-0079] 111 added, 8 removed, 0 moved, 1286 resized, 263 nets rerouted
+    scan_shift_check: PASS .../eco/6_final.v: chains 16 shifts 849
+    clock_report: PASS .../base/6_final.def: slow insertion 235.4 skew 47.0 ps, fast insertion 155.1 skew 30.0 ps
+    clock_report: PASS .../eco/6_final.def: slow insertion 235.5 skew 47.1 ps, fast insertion 155.2 skew 30.0 ps
+    share            1.9 %  limit 35 %      (base: 1,090 SLVT of 56,394 cells)
+    share            4.3 %  limit 35 %      (ECO: 2,427 SLVT of 56,497 cells)
+    check_views: PASS .../views/base: 11 passed, 0 failed
+    check_views: PASS .../views/eco: 11 passed, 0 failed
+    16 passed, 0 failed
+
+The figures that ``--record`` wrote left ``runs/signoff.csv`` unchanged, and the base and ECO DEFs
+have the MD5 sums of this release run's (49b3626a... and bdeaef97...), so the pictures were not
+drawn again. The wall time is shorter than section 1's with the same thread count (four); the
+cause was not examined, and neither run recorded the machine's other load. The ECO's own clock and
+threshold figures in the README come from this run.

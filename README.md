@@ -15,7 +15,10 @@ level `parsley_dtlb`.
 empty build folder, built both revisions from the RTL to GDS, ran the sign-off command on both
 configurations and the project's own checks, and wrote and checked the hand-off views of both:
 14 of 14 steps passed in 1 h 43 min ([runs/release-1.0.rst](runs/release-1.0.rst)). Every
-figure below comes from that run unless it names another.
+figure below comes from that run unless it names another. A second whole `make signoff` on a
+clean clone of commit 94d0293, which adds the ECO layout's own clock report and SLVT share to
+it, passed 16 of 16 steps with the same sign-off figures and byte-identical DEFs (same record,
+section 7); the ECO's own clock and threshold figures come from that run.
 
 - Base revision (level `parsley_dtlb`): `SIGNOFF PASS parsley_dtlb`, 28 groups passed. Its own
   checks (floorplan, placed-netlist equivalence, reset X on the RTL and the final netlist, scan
@@ -44,11 +47,6 @@ Open:
 - Mutant 28 survives in the base's check (all mutants, 29 of 30) and mutants 92 and 105 in its
   control set (18 of 20), with reasons in [tb/README.rst](tb/README.rst), section 7; the ECO
   revision's check catches 30 of 30 and 18 of 20 (survivors 92 and 110 of its control set).
-- The release run's `make signoff` ran the SLVT share and the clock report on the base layout
-  only. The next commit adds `make eco-clock-report` and `make eco-slvt-share` to `make signoff`;
-  they were run by hand in the working checkout on the ECO layout that is byte for byte the
-  release's (insertion 235.5 ps and skew 47.1 ps at SS over all sinks and macros, SLVT 4.3%,
-  both pass), but no whole `make signoff` has run with them yet.
 - Figures that rest on the kit's typical-only SRAM views are estimates
   ([doc/integration.rst](doc/integration.rst), section 10).
 
@@ -92,8 +90,8 @@ differ from the base's or where the ECO adds a target:
 | Equivalence | ECO netlist equal to the changed RTL | proved | sign-off `equiv`, `rtl` |
 | Hit-path slack kept for the ECO | 60 ps | PTT +236.9 ps, L1 +93.1 ps (worst pipe) | `make eco-paths` (run eco-cofactor) |
 | Full scan | all flops on chains | 16 chains, 9,799 flops; shift check passes | `make eco-scan-check` |
-| SLVT share | 35% | 4.3% | `make eco-slvt-share`, by hand after the release run |
-| Clock skew, insertion | 80 ps, 350 ps | 24 ps, 208 ps (sign-off); 47.1 ps, 235.5 ps at SS over all sinks and macros | sign-off `clocks`; `make eco-clock-report`, by hand after the release run |
+| SLVT share | 35% | 4.3% | `make eco-slvt-share` (run of 94d0293) |
+| Clock skew, insertion | 80 ps, 350 ps | 24 ps, 208 ps (sign-off); 47.1 ps, 235.5 ps at SS over all sinks and macros | sign-off `clocks`; `make eco-clock-report` (run of 94d0293) |
 | Static IR drop | 3% per rail | 0.98% VDD, 1.06% VSS | sign-off `ir` |
 | Size | about 50,000 placed cells | 56,497 placed | sign-off `placement` |
 | DRC, LVS | no errors beyond a stock block's | 0 beyond stock, pass | sign-off `drc`, `lvs` |
