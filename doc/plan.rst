@@ -534,7 +534,97 @@ receives the attributes that raise its permission fault, and a load that merged 
 never made to fault. The PTT and L1 hit logic keeps at least 60 ps of setup slack at the slow corner
 for the added term.
 
-14 Verification
+14 Spare cells
+==============
+
+14.1 Sizing
+-----------
+
+A block that is placed eight times in the processor must take a late change after its base layers
+are fixed, so the base revision holds spare cells from placement on. The size of the spare set
+follows from the changes that this block has taken. The dirty-state update of the ECO revision was
+carried into the routed base with 88 cells of netlist edits (run eco-cofactor), whose kinds are given
+in the following table with the spare cells that each would take.
+
+=========================================  =====  =============================================
+Cells of the dirty-state edits             Count  Spare cells for each
+=========================================  =====  =============================================
+INVx1                                      27     1 inverter
+AO21, AO32, AO33 (and-or)                  24     2 (AO22 or AOI22 with an inverter or NAND2)
+OA21, OA22, OA222, OA331, OA332 (or-and)   15     2 (OAI22 with an inverter or NOR2)
+AND2, AND3, AND4                           10     1 to 2 (NAND2 and NOR2 with an inverter)
+OR2, OR3, NAND2, NOR2, OAI21               5      1 to 2
+SDFHx1 (new registers)                     7      1 scan flop
+=========================================  =====  =============================================
+
+The dirty-state update would therefore take about 27 inverters, about 110 two-level gates and 7
+flops. The metal change of the metal revision (interface, section 13) takes 3 flops and 26 gates
+(section 14.3). The spare set holds some multiple of the first, about 1.5% of the placed cells.
+
+14.2 Clusters
+-------------
+
+The spares stand in clusters of 15 cells each, on four adjacent rows and 1.9 um wide. The mix of one
+cluster is given in the following table.
+
+=========================  =====  ===========================================================
+Cell                       Count  Use
+=========================  =====  ===========================================================
+SDFHx1                     1      register, a scan flop like every other
+INVx2, INVx4               2, 1   inverters of two strengths
+BUFx2, BUFx4               1, 1   buffers of two strengths, the stronger for a long net
+NAND2x1, NOR2x1            2, 2   two-input gates
+AOI22x1, OAI22x1, AO22x1   1 each two-level gates; AO22 also serves as AND2 or OR2
+XOR2x1                     1      comparison and parity
+TIELOx1                    1      holds every spare input of the cluster at 0
+=========================  =====  ===========================================================
+
+There are 56 clusters, 840 cells. The sites come from scripts/spare_plan.py, which reads the
+placed DEF's rows and macros and writes flow/spares.txt, and are chosen greedily so that every point
+of the rows on a 2 um grid lies within 18 um of a cluster, and within 11 um in the east of the band
+(x above 120 um), where the PTT and L1 logic stands. Clusters keep 0.5 um from every macro and stay
+out of the channel mouths (8 um into the channel and 6 um into the band), out of the band below the
+256x128, out of the band east of the 256x128 where global routing overflowed (runs/ir-grid.rst,
+section 3), and out of the 5 um strip beside the 256x32's pin edge. Of the 56 clusters, 21 stand in
+the east of the band, 14 elsewhere in the band and 21 in the channels, at the die's west and east
+ends and below the 256x128.
+
+flow/spares.tcl inserts the clusters after global placement, before the scan chains are stitched.
+Each cell is placed on its row's sites and orientation with status FIRM, so that legalization,
+repair, the tree and fill leave it where it is; don't-touch is not used on the cells, because a
+don't-touch flop stops the tree builder. Every gate input is on the cluster's tie cell, and the
+outputs are left open. The tie net is don't-touch, because repair would otherwise give each of its
+pins a tie cell of its own; a change lifts that before it reconnects a pin. The spare flop is a scan
+flop like every other: its SE is on scan_en, its clock on clk from the clk port, so that the tree
+builder hangs it on an ungated clk leaf, never on pclk or behind a clock gate, and its scan input
+and output are stitched into a clk chain with the other flops. Only its D is tied. A change that
+uses it therefore changes neither the tree nor a chain. scripts/spare_check.py checks every
+layout for this (``make spare-check``).
+
+14.3 Metal revision
+-------------------
+
+The metal revision uses 3 spare flops and 26 spare gates of four clusters, chosen by
+scripts/metal_edits.py as the clusters nearest the registers that each part of the change reads.
+The parts are given in the following table.
+
+======================================  ========  =================================================
+Part                                    Cells     Function
+======================================  ========  =================================================
+CTRL bit 4 and its read-back            1 flop,   the register with reset and write enable, a
+                                        9 gates   buffer for the net to the pipes, bit 4 of the
+                                                  read data
+ID 0x5044_0002                          9 gates   the ID read select, bit 0 cleared and bit 1 set
+                                                  for it
+store bypass, each pipe                 1 flop,   the S2 bypass register, the S2 PTT hit gated by
+                                        4 gates   the S1 bypass, the S4 refill gated by the S2 one
+======================================  ========  =================================================
+
+The new register's net runs about 150 um from the APB slave in the south-west to both pipes, so it
+is driven by the cluster's BUFx4. The PTT hit path gains an inverter and a NOR2 after the
+comparison, against the 60 ps that section 13 keeps on it.
+
+15 Verification
 ===============
 
 The reference model (model/) and the self-checking testbench (tb/) are written from the interface

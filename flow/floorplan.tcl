@@ -214,10 +214,12 @@ add_blockage [expr {[$data3 xMax] / double($dbu)}] $south_y [expr {[$data4 xMin]
 # The 256x128 reaches down into the band, which is only 20 um high below it,
 # and every east-west wire of the band passes there. Screened, the cells
 # under it leave tracks for those wires; open, its lower edge overflowed.
+# The screen runs 14 um past its east edge, because the cells that it
+# pushed out crowded the band's exit there (x = 120 um).
 set under_state_density 40.0
 set state_box [$state_macro getBBox]
 add_blockage [expr {[$state_box xMin] / double($dbu) - 2.0}] $band_bottom \
-             [expr {[$state_box xMax] / double($dbu) + 2.0}] [expr {[$state_box yMin] / double($dbu)}] \
+             [expr {[$state_box xMax] / double($dbu) + 14.0}] [expr {[$state_box yMin] / double($dbu)}] \
              $under_state_density
 
 # The 256x32 stands in the band with its pins on its east edge, where their
