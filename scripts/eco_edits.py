@@ -1322,7 +1322,10 @@ class Patch:
 
     def run(self):
         new_sequential = {name for name in self.patched.instances if self.sequential(self.patched, name)}
-        old_sequential = {name for name in self.base.instances if self.sequential(self.base, name)}
+        # Spare flops stand in the base for later changes and are no register
+        # of either revision, so they are neither compared nor removed.
+        old_sequential = {name for name in self.base.instances
+                          if self.sequential(self.base, name) and not name.startswith("spare_")}
         added_registers = sorted(new_sequential - old_sequential)
         removed_registers = sorted(old_sequential - new_sequential)
 
