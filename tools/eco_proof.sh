@@ -3,8 +3,9 @@
 # eco_proof.sh   Proof of the ECO edits against the resynthesized netlist
 # ----------------------------------------------------------------------------
 # eco_proof.sh DIR GOLDEN.v CANDIDATE.v THREADS LIB...
-# Registers pair by name and are compared one to one, the scan outputs leave
-# both sides and scan_en is held at 0. Exit 0 only on the checker's pass;
+# Registers pair by name and are compared one to one, unused spare flops
+# leave the candidate, the scan outputs leave both sides and scan_en is held
+# at 0. Exit 0 only on the checker's pass;
 # DIR/report.json names what differs. The checker refuses paths through a
 # link and inputs in its own folder, so it runs in DIR with them in DIR/in.
 set -euo pipefail
@@ -15,7 +16,9 @@ strip_scan() {
         -e 's{^(\s*)output\s+(\[[0-9:]+\]\s*)?scan_out;}{$1wire $2scan_out;}m' "$1"
 }
 strip_scan "$golden" > "$dir/in/golden.v"
-strip_scan "$candidate" > "$dir/in/candidate.v"
+python3 "$(dirname "$0")/../scripts/spare_strip.py" "$candidate" "$dir/in/spared.v"
+strip_scan "$dir/in/spared.v" > "$dir/in/candidate.v"
+rm "$dir/in/spared.v"
 if grep -q 'output.*scan_out' "$dir/in/golden.v" "$dir/in/candidate.v"; then
     echo "eco_proof: scan_out is still an output"; exit 1
 fi

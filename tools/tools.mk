@@ -199,3 +199,55 @@ eco-paths:
 	    echo "== $$layout"; cat $(ECO_LAYOUT_DIR)/paths_$$layout.txt; \
 	done
 
+
+# ----------------------------------------------------------------------------
+# Metal revision
+# ----------------------------------------------------------------------------
+
+# Edits on spare cells, proved register by register against the
+# resynthesized metal RTL, with the spare flops named as its registers; then
+# the edits applied to the routed ECO database, the edited nets routed with
+# every other net held, and the flow's last steps.
+METAL_STEPS  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(METAL_LAYOUT_DIR) FLOW_VARIANT=metal \
+               OPENROAD_EXE=$(LAYOUT_TOOL) LAYOUT_STAGE=final
+METAL_EQ_DIR = $(realpath $(BUILD))/metal/edits_proof
+
+$(METAL_GDS): $(METAL_DIR)/synth/$(DESIGN).v $(ECO_GDS) $(METAL_SCRIPTS) $(CURDIR)/tools/eco_proof.sh
+	rm -rf $(METAL_LAYOUT_DIR) && mkdir -p $(METAL_WORK) $(METAL_RESULTS)
+	python3 scripts/metal_edits.py --netlist $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def \
+	    --edits $(METAL_WORK)/edits.txt --edited $(METAL_WORK)/edited.v --proof $(METAL_WORK)/proof.v \
+	    --names $(METAL_WORK)/names.txt --used $(METAL_WORK)/used.txt --report $(METAL_WORK)/edits.rpt
+	mkdir -p $(dir $(METAL_EQ_DIR))
+	$(CURDIR)/tools/eco_proof.sh $(METAL_EQ_DIR) $(METAL_DIR)/synth/$(DESIGN).v $(METAL_WORK)/proof.v \
+	    $(THREADS) $(ECO_EQ_LIBS)
+	METAL_START=$(ECO_RESULTS)/6_final.odb METAL_EDITS=$(METAL_WORK)/edits.txt METAL_NETS=$(METAL_WORK)/nets.txt \
+	    METAL_EDITED_DB=$(METAL_WORK)/edited.odb METAL_EDITED_DEF=$(METAL_WORK)/edited.def \
+	    $(METAL_STEPS) run RUN_SCRIPT=$(CURDIR)/flow/metal/apply.tcl RUN_LOG_NAME_STEM=metal_apply \
+	    > $(METAL_WORK)/apply.log 2>&1 || { tail -20 $(METAL_WORK)/apply.log; exit 1; }
+	METAL_WORK=$(METAL_WORK) METAL_DEF=$(METAL_WORK)/edited.def METAL_NETS=$(METAL_WORK)/nets.txt \
+	    tools/layout.sh $(CURDIR)/flow/metal/route.tcl > $(METAL_WORK)/route.log 2>&1 \
+	    || { tail -20 $(METAL_WORK)/route.log; exit 1; }
+	python3 scripts/metal_route.py splice --input $(METAL_WORK)/edited.def --routed $(METAL_WORK)/routed.def \
+	    --nets $(METAL_WORK)/nets.txt --output $(METAL_WORK)/metal.def
+	python3 scripts/metal_route.py compare --input $(METAL_WORK)/edited.def --output $(METAL_WORK)/metal.def \
+	    --nets $(METAL_WORK)/nets.txt --summary $(METAL_WORK)/route_summary.txt --report $(METAL_WORK)/compare_edited.rpt
+	python3 scripts/metal_route.py compare --start --input $(ECO_RESULTS)/6_final.def --output $(METAL_WORK)/metal.def \
+	    --nets $(METAL_WORK)/nets.txt --summary $(METAL_WORK)/route_summary.txt --report $(METAL_WORK)/compare.rpt
+	METAL_WORK=$(METAL_WORK) METAL_ROUTED_DEF=$(METAL_WORK)/metal.def METAL_NETS=$(METAL_WORK)/nets.txt \
+	    METAL_ODB=$(METAL_RESULTS)/6_1_fill.odb \
+	    tools/layout.sh $(CURDIR)/scripts/metal_odb.tcl > $(METAL_WORK)/odb.log 2>&1 \
+	    || { tail -20 $(METAL_WORK)/odb.log; exit 1; }
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/
+	$(METAL_STEPS) do-6_final.sdc do-6_report do-gds > $(METAL_WORK)/final.log 2>&1 \
+	    || { tail -20 $(METAL_WORK)/final.log; exit 1; }
+	test -s $(METAL_RESULTS)/6_final.def && test -s $(METAL_RESULTS)/6_final.v && test -s $@
+
+# Setup at SS and hold at FF of the paths that the metal change touches.
+metal-paths: $(METAL_GDS)
+	PATHS_DB=$(METAL_RESULTS)/6_final.odb PATHS_SDC=$(METAL_RESULTS)/6_final.sdc \
+	    PATHS_SPEF=$(METAL_RESULTS)/6_final.spef PATHS_NAMES=$(METAL_WORK)/names.txt \
+	    PATHS_REPORT=$(METAL_WORK)/paths.txt \
+	    $(METAL_STEPS) run RUN_SCRIPT=$(CURDIR)/flow/metal/paths.tcl RUN_LOG_NAME_STEM=metal_paths \
+	    > $(METAL_WORK)/paths.log 2>&1 || { tail -20 $(METAL_WORK)/paths.log; exit 1; }
+	cat $(METAL_WORK)/paths.txt
