@@ -10,7 +10,7 @@ RTL_FILES     ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
 FUNC_SDC       = $(CURDIR)/constraints/parsley_dtlb_func.sdc
 FLOW_CONFIG    = $(CURDIR)/flow/config.mk
 FLOW_SCRIPTS   = $(addprefix $(CURDIR)/flow/,floorplan.tcl pdn.tcl scan.tcl)
-PLACE_SCRIPTS  = $(addprefix $(CURDIR)/flow/,post_place.tcl scan_stitch.tcl export.tcl)
+PLACE_SCRIPTS  = $(addprefix $(CURDIR)/flow/,post_place.tcl spares.tcl spares.txt scan_stitch.tcl export.tcl)
 RESIZE_SCRIPTS = $(CURDIR)/flow/pre_detail_place.tcl
 CTS_SCRIPTS    = $(addprefix $(CURDIR)/flow/,pre_cts.tcl post_cts.tcl scan_reorder.tcl)
 GRT_SCRIPTS    = $(addprefix $(CURDIR)/flow/,pre_global_route.tcl post_global_route.tcl)
@@ -43,6 +43,15 @@ ECO_LAYOUT_DIR = $(BUILD)/eco/layout
 ECO_RESULTS    = $(ECO_LAYOUT_DIR)/results/asap7/$(DESIGN)/eco
 ECO_GDS        = $(ECO_RESULTS)/6_final.gds
 ECO_SCRIPTS    = $(addprefix $(CURDIR)/flow/eco/,netlist.tcl apply.tcl) $(CURDIR)/scripts/eco_edits.py
+
+# The metal revision starts from the routed ECO revision.
+METAL_DIR      = $(BUILD)/metal
+METAL_LAYOUT_DIR = $(METAL_DIR)/layout
+METAL_RESULTS  = $(METAL_LAYOUT_DIR)/results/asap7/$(DESIGN)/metal
+METAL_WORK     = $(METAL_LAYOUT_DIR)/work
+METAL_GDS      = $(METAL_RESULTS)/6_final.gds
+METAL_SCRIPTS  = $(addprefix $(CURDIR)/,scripts/metal_edits.py scripts/metal_route.py scripts/metal_odb.tcl \
+                 scripts/spare_strip.py flow/metal/apply.tcl flow/metal/route.tcl)
 
 .PHONY: all synth floorplan outline place check-floorplan equiv clean FORCE
 .PHONY: resize cts grt route final clock-report slvt-share scan-check
@@ -164,6 +173,29 @@ $(ECO_SRC)/patched: $(ECO_DIR)/src.sha
 	if [ -f $(CURDIR)/eco/tb.patch ]; then patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(CURDIR)/eco/tb.patch; fi
 	touch $@
 
+# The metal revision is the ECO revision with metal/rtl.patch and
+# metal/tb.patch applied after the ECO's patches, in a folder of its own.
+METAL_SRC       = $(METAL_DIR)/src
+METAL_PATCHES   = $(wildcard $(CURDIR)/metal/rtl.patch $(CURDIR)/metal/tb.patch)
+METAL_RTL_FILES = $(patsubst $(CURDIR)/rtl/%,$(METAL_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: metal-src metal-synth
+
+metal-src: $(METAL_SRC)/patched
+
+metal-synth: $(METAL_SRC)/patched
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_DIR)/synth RTL_FILES="$(METAL_RTL_FILES)"
+
+$(METAL_DIR)/src.sha: FORCE
+	$(call refresh_stamp,$(addprefix $(CURDIR)/,$(ECO_SOURCES)) $(ECO_PATCHES) $(METAL_PATCHES),)
+
+$(METAL_SRC)/patched: $(METAL_DIR)/src.sha
+	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
+	cd $(CURDIR) && cp -r rtl tb model $(METAL_SRC)/ && cp --parents $(ECO_LISTED) $(METAL_SRC)/
+	for patch in $(CURDIR)/eco/rtl.patch $(wildcard $(CURDIR)/eco/tb.patch) $(METAL_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -d $(METAL_SRC) < $$patch || exit 1; done
+	touch $@
+
 # The ECO layout carries the resynthesized change into the routed base by
 # netlist edits. eco-scan-check shifts through its chains, and eco-paths
 # gives the slack of the PTT and L1 hit paths on the base and on it.
@@ -182,6 +214,36 @@ eco-clock-report: $(ECO_GDS)
 
 eco-slvt-share: $(ECO_GDS)
 	SLVT_DESIGN=$(ECO_RESULTS)/6_final.def tools/layout.sh scripts/slvt_share.tcl
+
+# The metal revision carries the change into the routed ECO revision on
+# spare cells alone: edits proved against the resynthesized RTL first, then
+# the edited nets routed with every other wire held.
+
+.PHONY: metal metal-paths metal-scan-check metal-clock-report metal-slvt-share spare-check eco-spare-check metal-spare-check
+
+metal: metal-synth eco
+	$(MAKE) --no-print-directory $(METAL_GDS)
+
+metal-scan-check: $(METAL_GDS)
+	scripts/scan_shift_check.sh $(METAL_RESULTS)/6_final.v $(ECO_RESULTS)/4_scan_chains.txt \
+	    --work $(METAL_DIR)/scan_shift_check
+
+metal-clock-report: $(METAL_GDS)
+	scripts/clock_report.sh $(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.spef --work $(METAL_DIR)/clock_report
+
+metal-slvt-share: $(METAL_GDS)
+	SLVT_DESIGN=$(METAL_RESULTS)/6_final.def tools/layout.sh scripts/slvt_share.tcl
+
+# Spare cells of each layout against their placement and rules
+spare-check: $(FINAL_GDS)
+	python3 scripts/spare_check.py --placed $(PLACED_DEF) --final $(FINAL_DEF) --chains $(RESULTS_DIR)/4_scan_chains.txt
+
+eco-spare-check: $(ECO_GDS)
+	python3 scripts/spare_check.py --placed $(PLACED_DEF) --final $(ECO_RESULTS)/6_final.def --chains $(ECO_RESULTS)/4_scan_chains.txt
+
+metal-spare-check: $(METAL_GDS)
+	python3 scripts/spare_check.py --placed $(PLACED_DEF) --final $(METAL_RESULTS)/6_final.def \
+	    --chains $(ECO_RESULTS)/4_scan_chains.txt --used $(METAL_WORK)/used.txt
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -119,3 +119,37 @@ C6    A walk of page P, ASID 0 is open at rst_n and         high      New input 
       arrives first, matches it by VPN and ASID and is                and are dropped (interface, sections 2.2, 6 and
       installed, and the correct response is dropped.                 9.1).
 ====  ====================================================  ========  ===================================================  ===============================
+
+4 Review of the spare-cell and metal-only plan
+==============================================
+
+The plan for the spare cells and the metal revision (specification, section 14, and interface,
+section 13) was reviewed before it was built. The cases are given in the following table.
+
+====  ====================================================  ========  ===================================================  ===============================
+No.   Failing case                                          Severity  Fix                                                  Covered by
+====  ====================================================  ========  ===================================================  ===============================
+S1    A spare flop with every input tied has its SE on a    high      Spare flops are scan flops with SE on scan_en, the   ``make spare-check``,
+      tie cell, which the floorplan check fails. One hung             clock from the clk port, stitched into clk chains    ``eco-spare-check`` and
+      on the nearest leaf may sit behind an L1 or miss-               from the start, only D tied, placed FIRM; the tree   ``metal-spare-check``,
+      queue clock gate, or on pclk, where a CTRL bit                  builder hangs them on ungated clk leaves. No          ``make scan-check``,
+      cannot live without changing the frozen tree. A                 don't-touch on any spare cell.                       ``check-floorplan``
+      don't-touch spare stops the tree builder.
+S2    A PTT hit and an L1 hit return the same page and      high      A bypassed store that the L1 answers counts in       bench metal tests, planted
+      attributes in the same cycle, so a bypass stuck at              CNT_L1_HIT. The directed runs check both hit         stuck-at faults of the bypass
+      0 passes every run that checks responses alone.                 counters exactly after settled traffic.              on each pipe (tb/README.rst,
+                                                                                                                           section 9)
+S3    With bypassed stores refilling like any PTT miss, a   high      A bypassed store neither hits nor refills the PTT.   bench metal tests (later loads
+      store's refill of index I meets a load's read of I              Load responses are unchanged, and the interface      of bases that only stores
+      at the same edge, which the refill rule turns into              says which loads hit the PTT can differ (sections    touched)
+      a PTT miss where the ECO revision hits.                         4.4, 10 and 13).
+S4    The proof pairs registers by name, the                medium    The spare flops keep their names in the layout.      ``make metal`` proof with the
+      resynthesized netlist names the RTL's register, and             The proof renames them in its own copy by the name   name map (runs/metal.rst),
+      a renamed spare counts as one cell removed and one              map that the run record gives.                       goals cells_added, _removed
+      added.                                                                                                               at 0
+S5    The new register's net runs from the APB slave to     medium    Only the edited nets are routed, every other net     ``make metal`` net-by-net
+      both pipes, and a full incremental route moves                  held as special wiring; the step fails if any other  comparison, goal
+      neighbouring wires and the clock trunk, which a                 net's wiring differs, and a clock net is never       nets_rerouted, hold of the
+      check of tree cells and places does not see. Hold at            listed. Hold at FF is reported on the changed        changed paths (runs/metal.rst)
+      FF is +9.5 ps in the ECO revision.                              paths.
+====  ====================================================  ========  ===================================================  ===============================

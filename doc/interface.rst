@@ -194,7 +194,10 @@ state when the block guarantees a hit.
   invalidation or an L1 replacement of that page came in between, or another base with the same PTT
   index (base[17:12] xor base[11:6]) was refilled into the same pipe in between. A lookup never
   refills the PTT when it had no base, when it was forced to miss because an older lookup of the same
-  pipe wrote its PTT index at the edge that read it, or when ptt_enable is 0.
+  pipe wrote its PTT index at the edge that read it, or when ptt_enable is 0. In the metal revision
+  a store with ptt_store_bypass at 1 neither hits in the PTT nor refills it (section 13), so there
+  the PTT entries that loads find can differ from the other revisions', while load responses
+  follow the rules above.
 * A response to a lookup that hit in the PTT leaves the east edge four cycles after its base.
 
 4.5 Replay
@@ -320,11 +323,12 @@ writes and gives no error. The map is given in the following table.
 =======  ==============  ======  =============================================================
 Offset   Name            Access  Contents
 =======  ==============  ======  =============================================================
-0x000    ID              RO      0x5044_0001
+0x000    ID              RO      0x5044_0001 (0x5044_0002 in the metal revision)
 0x004    CTRL            RW      bit 0 ptt_enable (reset 1), bit 1 pfb_enable (1), bit 2
                                  dead_predict_enable (1), bit 3 dirty_update_enable (0) in the
-                                 ECO revision (section 12), reserved in the base revision,
-                                 where it reads 0 and ignores writes
+                                 ECO and metal revisions (section 12), bit 4
+                                 ptt_store_bypass (0) in the metal revision (section 13); a
+                                 reserved bit reads 0 and ignores writes
 0x008    STATUS          RO      bit 0 maint_busy, bit 1 init_done, bit 2 two_mb_flag,
                                  bits 31:16 current ASID
 0x00C    MAINT           RW      bits 2:0 op; a write issues the operation; reads the last op
@@ -418,6 +422,10 @@ request of the same page and ASID                           walk_idle has been s
 two fill notices due in one cycle                           one is sent, the other in a later cycle; order is free
 ``inv_`` port and APB maintenance waiting in one cycle          the ``inv_`` port operation is accepted first
 ==========================================================  =========================================================
+
+In the metal revision with ptt_store_bypass at 1, a store's PTT refill never meets a load's PTT read,
+because a store does not refill. A load of an index that a store would have refilled in the other
+revisions can therefore hit there and miss here, or the other way round (section 13.3).
 
 11 Prefetch buffer, L2 replacement and miss order
 =================================================
@@ -652,3 +660,63 @@ writable page                                               is served with the c
                                                             entry
 lookups in flight when CTRL bit 3 is written                each follows the value of its own request cycle
 ==========================================================  =========================================================
+
+13 Metal revision
+=================
+
+13.1 PTT store bypass
+---------------------
+
+The metal revision (``parsley_dtlb_metal``) is the ECO revision with CTRL bit 4, ptt_store_bypass,
+and with ID 0x5044_0002. It has the same ports. Sections 1 to 12 hold for it except where this
+section says otherwise. The bit is 0 after reset, and while it is 0 the metal revision behaves
+exactly as the ECO revision. Bit 3 keeps its meaning.
+
+With the bit at 1, a store lookup (lsN_req_store at 1) never hits in the PTT and never refills it.
+It is answered by the L1 or the miss path as a lookup that missed in the PTT. A store that the L1
+answers therefore counts in CNT_L1_HIT, not in CNT_PTT_HIT. Load lookups are not changed. The
+outcome of a lookup is given in the following table.
+
+=======  ===========  ==================================================================
+Access   Bit 4        Outcome
+=======  ===========  ==================================================================
+load     any          as in the ECO revision
+store    0            as in the ECO revision
+store    1            PTT not searched and not refilled; L1 or miss path as after a PTT
+                      miss, with the dirty-state rules of section 12 when bit 3 is 1
+=======  ===========  ==================================================================
+
+A bypassed store that the L1 answers returns the same page and attributes in the same cycle as a PTT
+hit would. The bypass is therefore seen at the ports only in CNT_PTT_HIT and CNT_L1_HIT and in which
+later loads hit the PTT.
+
+13.2 Changing the bit
+---------------------
+
+A lookup reads the bit once, in the cycle after its request, and uses that value for its PTT search
+and its refill. The register is written in the clk domain before the APB write ends, so every lookup
+presented after the cycle in which apb_pready ends the write uses the new value, and every lookup
+presented before the setup phase of the write uses the old one. A lookup presented between the two
+may follow either value.
+
+13.3 Requests that meet
+-----------------------
+
+The outcome where a bypassed store meets other requests, with bit 4 at 1, is given in the following
+table.
+
+==========================================================  =========================================================
+Case                                                        Outcome
+==========================================================  =========================================================
+store and load of one page on the two pipes in one cycle,   the load hits in the PTT as in the ECO revision; the store
+the page in the PTT of both pipes, bit 3 at 0               is answered by the L1 with the same page and attributes,
+                                                            and counts in CNT_L1_HIT
+the same, bit 3 at 1, page clean and writable               the load hits with D = 0; the store misses and is queued
+                                                            or replayed as in section 12.5
+the same, bit 3 at 1, page dirty or not writable            as in the first row
+store that the L1 answers, base with a free PTT index       no refill; a later load of that base and page misses in
+                                                            the PTT unless a load has refilled it
+load reading a PTT index in the cycle a store of the same   the load sees no refill conflict, since the store does
+pipe would have refilled it                                 not refill; it hits if the entry holds its page
+==========================================================  =========================================================
+
