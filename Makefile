@@ -253,15 +253,17 @@ metal-spare-check: $(METAL_GDS)
 # last line counts them.
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 ECO_CONFIG     = signoff/$(DESIGN)_eco.toml
+METAL_CONFIG   = signoff/$(DESIGN)_metal.toml
 CI_CHECKS      = lock,design,bench,coverage,mutants
 CI_ECO_CHECKS  = lock,design,bench
 
-.PHONY: ci ci-signoff ci-signoff-eco ci-early
+.PHONY: ci ci-signoff ci-signoff-eco ci-signoff-metal ci-early
 
-# The ECO revision's checks run beside the others, since its bench build is
-# long and shares nothing with them; their log follows at the end.
+# The ECO and metal revisions' checks run beside the others, since their
+# bench builds are long and share nothing with them; their log follows at
+# the end.
 CI_STEPS      = ci-signoff place check-floorplan equiv ci-early
-CI_BACKGROUND = ci-signoff-eco
+CI_BACKGROUND = ci-signoff-eco-metal
 
 ci:
 	@mkdir -p $(BUILD); passed=0; failed=0; \
@@ -283,6 +285,15 @@ ci-signoff:
 ci-signoff-eco: eco-src
 	signoff run $(ECO_CONFIG) --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci-eco
 
+ci-signoff-metal: metal-src
+	signoff run $(METAL_CONFIG) --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci-metal
+
+# both later revisions' checks side by side, the metal log after the ECO's
+ci-signoff-eco-metal:
+	@status=0; $(MAKE) --no-print-directory ci-signoff-metal > $(BUILD)/ci-metal.log 2>&1 & metal=$$!; \
+	$(MAKE) --no-print-directory ci-signoff-eco || status=1; \
+	wait $$metal || status=1; cat $(BUILD)/ci-metal.log; exit $$status
+
 ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 include model/murphi/model.mk
@@ -295,17 +306,31 @@ include flow/views/views.mk
 # The whole sign-off of each revision, the project's own checks of the
 # targets that the command does not measure, and the hand-off views of both.
 # Every step runs; the last line counts them.
-.PHONY: signoff signoff-run signoff-run-eco reset-check reset-check-netlist
+.PHONY: signoff signoff-run signoff-run-eco signoff-run-metal reset-check reset-check-netlist
+.PHONY: eco-reset-check-netlist metal-reset-check-netlist
+
+# The sign-off runs of the three revisions go in the background, each once
+# its layout stands, beside the other steps; their logs follow in order.
+SIGNOFF_LOGS = $(BUILD)/signoff-logs
 
 signoff:
-	@passed=0; failed=0; \
-	for step in final signoff-run check-floorplan equiv reset-check reset-check-netlist \
-	            scan-check clock-report slvt-share eco signoff-run-eco eco-scan-check \
-	            eco-clock-report eco-slvt-share \
-	            views views-eco; do \
-	    echo "==== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "==== $$step FAILED"; fi; \
+	@mkdir -p $(SIGNOFF_LOGS); passed=0; failed=0; jobs=""; \
+	run() { echo "==== $$1"; if $(MAKE) --no-print-directory $$1; then passed=$$((passed + 1)); \
+	        else failed=$$((failed + 1)); echo "==== $$1 FAILED"; fi; }; \
+	background() { $(MAKE) --no-print-directory $$1 > $(SIGNOFF_LOGS)/$$1.log 2>&1 & jobs="$$jobs $$1:$$!"; }; \
+	run final; background signoff-run; \
+	for step in check-floorplan equiv reset-check reset-check-netlist scan-check clock-report slvt-share \
+	            spare-check eco; do run $$step; done; \
+	background signoff-run-eco; \
+	for step in eco-scan-check eco-clock-report eco-slvt-share eco-spare-check eco-reset-check-netlist \
+	            metal; do run $$step; done; \
+	background signoff-run-metal; \
+	for step in metal-scan-check metal-clock-report metal-slvt-share metal-spare-check metal-reset-check-netlist \
+	            metal-paths views views-eco views-metal; do run $$step; done; \
+	for job in $$jobs; do \
+	    echo "==== $${job%%:*}"; \
+	    if wait $${job##*:}; then passed=$$((passed + 1)); cat $(SIGNOFF_LOGS)/$${job%%:*}.log; \
+	    else failed=$$((failed + 1)); cat $(SIGNOFF_LOGS)/$${job%%:*}.log; echo "==== $${job%%:*} FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -319,8 +344,17 @@ signoff-run: $(FINAL_GDS)
 signoff-run-eco: eco
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
+signoff-run-metal: metal
+	signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS)
+
 reset-check:
 	scripts/reset_x_check.sh
 
 reset-check-netlist: $(FINAL_NETLIST)
 	scripts/reset_x_check.sh --work $(BUILD)/reset_x_check_netlist $(FINAL_NETLIST)
+
+eco-reset-check-netlist: $(ECO_GDS)
+	scripts/reset_x_check.sh --work $(ECO_DIR)/reset_x_check_netlist $(ECO_RESULTS)/6_final.v
+
+metal-reset-check-netlist: $(METAL_GDS)
+	scripts/reset_x_check.sh --work $(METAL_DIR)/reset_x_check_netlist $(METAL_RESULTS)/6_final.v

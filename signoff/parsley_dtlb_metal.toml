@@ -199,3 +199,9 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# The edited nets of the change, which the route step names one by one
+# (runs/metal.rst); no other net is routed again.
+[[goal]]
+figure = "nets_rerouted"
+max    = 52

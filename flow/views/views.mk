@@ -22,7 +22,7 @@ VIEW_FILES     = $(addprefix $(VIEWS_STEM), .gds .v .lef _slow.spef _fast.spef _
                                             _func.sdc _shift.sdc _pins.txt)
 VIEW_REPORTS   = $(addprefix $(VIEWS_STEM)_port_timing_, slow.rpt fast.rpt)
 
-.PHONY: views views-eco views-check
+.PHONY: views views-eco views-metal views-check
 
 views: $(VIEW_FILES) $(VIEW_REPORTS)
 	@$(MAKE) --no-print-directory views-check
@@ -31,6 +31,9 @@ views: $(VIEW_FILES) $(VIEW_REPORTS)
 
 views-eco:
 	@$(MAKE) --no-print-directory views VIEWS_REVISION=eco VIEWS_RESULTS=$(ECO_RESULTS)
+
+views-metal:
+	@$(MAKE) --no-print-directory views VIEWS_REVISION=metal VIEWS_RESULTS=$(METAL_RESULTS)
 
 views-check:
 	@mkdir -p $(VIEWS_WORK)
