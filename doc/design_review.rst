@@ -132,7 +132,7 @@ No.   Failing case                                          Severity  Fix       
 S1    A spare flop with every input tied has its SE on a    high      Spare flops are scan flops with SE on scan_en, the   ``make spare-check``,
       tie cell, which the floorplan check fails. One hung             clock from the clk port, stitched into clk chains    ``eco-spare-check`` and
       on the nearest leaf may sit behind an L1 or miss-               from the start, only D tied, placed FIRM; the tree   ``metal-spare-check``,
-      queue clock gate, or on pclk, where a CTRL bit                  builder hangs them on ungated clk leaves. No          ``make scan-check``,
+      queue clock gate, or on pclk, where a CTRL bit                  builder hangs them on ungated clk leaves. No         ``make scan-check``,
       cannot live without changing the frozen tree. A                 don't-touch on any spare cell.                       ``check-floorplan``
       don't-touch spare stops the tree builder.
 S2    A PTT hit and an L1 hit return the same page and      high      A bypassed store that the L1 answers counts in       bench metal tests, planted

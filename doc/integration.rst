@@ -85,7 +85,7 @@ can be given on the command line.
 =====================  ===============================================================
 Variable               Default
 =====================  ===============================================================
-``VIEWS_REVISION``     ``base`` (``eco`` for ``views-eco``)
+``VIEWS_REVISION``     ``base`` (``eco`` for ``views-eco``, ``metal`` for ``views-metal``)
 ``VIEWS_RESULTS``      ``build/layout/results/asap7/parsley_dtlb/base``
 ``ECO_RESULTS``        ``build/eco/layout/results/asap7/parsley_dtlb/base``
 ``VIEWS_ODB``          ``$(VIEWS_RESULTS)/6_final.odb``
@@ -325,6 +325,11 @@ passed on the routed netlist of the base revision.
 9 ECO bit
 =========
 
+The chain places, threshold swaps and port-timing figures of this section are those of release
+1.0, whose base held no spare cells. In release 1.1 the ECO revision is made on the base with spare
+cells (section 11), with 742 swaps instead of 1,286 and other chain places. The sign-off figures of
+both are in the README.
+
 The late change is the hardware dirty-state update of the plan (doc/plan.rst, section 13). CTRL
 bit 3 enables it. Its meaning in each revision is given in the following table.
 
@@ -407,3 +412,69 @@ sign-off (10.2 ps), so the block's hold margin rests on a typical view. The port
 models do not. In both corners none of the 886 endpoints of input paths and none of the 257
 startpoints of output paths is a macro pin. These figures come from the views of run
 signoff-base's layout (runs/views-base.rst, section 6).
+
+11 Spare cells and the metal revision
+=====================================
+
+11.1 Spare cells
+----------------
+
+The base revision holds 840 spare cells in 56 clusters for late changes in metal alone
+(specification, section 14). Each cluster holds the cells of the following table, on four
+adjacent rows, 1.9 um by 1.08 um, with every input on the cluster's tie cell and every output
+open. Each cell is named ``spare_N_KIND``, where N is the cluster.
+
+=============  =====================  =====
+Kind           Names                  Count
+=============  =====================  =====
+SDFHx1         ``spare_N_flop``       1
+INVx2          ``spare_N_inv2_0``,    2
+               ``spare_N_inv2_1``
+INVx4          ``spare_N_inv4``       1
+BUFx2, BUFx4   ``spare_N_buf2``,      1, 1
+               ``spare_N_buf4``
+NAND2x1        ``spare_N_nand2_0``,   2
+               ``spare_N_nand2_1``
+NOR2x1         ``spare_N_nor2_0``,    2
+               ``spare_N_nor2_1``
+AOI22x1        ``spare_N_aoi22``      1
+OAI22x1        ``spare_N_oai22``      1
+AO22x1         ``spare_N_ao22``       1
+XOR2x1         ``spare_N_xor2``       1
+TIELOx1        ``spare_N_tie``        1 (net ``spare_N_low``)
+=============  =====================  =====
+
+The clusters stand at the places of flow/spares.txt (lower-left row and centre in um), 21 in the
+east of the band beside the PTT and L1 logic, 14 elsewhere in the band and 21 in the channels, at
+the die's west and east ends and below the 256x128. Every point of the rows lies within 18 um of
+a cluster. The spare flop of each cluster is clocked from an ungated clk leaf, its SE is on
+scan_en and it sits in a clk scan chain, so a change that uses it changes neither the clock tree
+nor a chain. The tie nets are don't-touch in the database, and a change lifts that before it
+reconnects a pin. ``make spare-check`` (and ``eco-spare-check``, ``metal-spare-check``) checks
+every layout's spares against their placement. Sign-off lists no spare cell: its structure, equiv
+and frozen checks pass with them as they are.
+
+11.2 Revisions
+--------------
+
+The three revisions have the same ports, pin shapes, pin order, outline and clock tree. They
+differ at the registers as the following table shows.
+
+=========  ===========  ====================================  ========================================
+Revision   ID           CTRL                                  Layout
+=========  ===========  ====================================  ========================================
+base       0x5044_0001  bits 2:0                              spares unused
+ECO        0x5044_0001  bits 3:0, bit 3 dirty_update_enable   base with 88 cells of edits, 122 cells
+                                                              added in all, 742 threshold swaps
+metal      0x5044_0002  bits 4:0, bit 4 ptt_store_bypass      ECO with 29 spare cells rewired in metal
+                                                              (runs/metal.rst)
+=========  ===========  ====================================  ========================================
+
+In the metal revision the bypass is seen at the ports only in CNT_PTT_HIT, CNT_L1_HIT and in
+which later loads hit the PTT (interface, section 13). Its layout has every cell of the ECO
+revision's in the same place, with the same master and fill, and differs only in the wiring of 52
+nets, none of them a clock net. Its three new registers are the spare flops spare_11_flop (CTRL bit 4)
+and spare_30_flop and spare_24_flop (the S2 bypass registers of pipes 0 and 1), which keep their
+spare names in the netlist and the chains. ``make views-metal`` writes its views like the other
+two.
+

@@ -574,7 +574,8 @@ SDFHx1                     1      register, a scan flop like every other
 INVx2, INVx4               2, 1   inverters of two strengths
 BUFx2, BUFx4               1, 1   buffers of two strengths, the stronger for a long net
 NAND2x1, NOR2x1            2, 2   two-input gates
-AOI22x1, OAI22x1, AO22x1   1 each two-level gates; AO22 also serves as AND2 or OR2
+AOI22x1, OAI22x1, AO22x1   1, 1,  two-level gates; AO22 also serves as AND2 or OR2
+                           1
 XOR2x1                     1      comparison and parity
 TIELOx1                    1      holds every spare input of the cluster at 0
 =========================  =====  ===========================================================
