@@ -173,6 +173,19 @@ def main():
                       f"for {', '.join(anchors)}")
         return best
 
+    def nearest_cell(kind, anchor):
+        """The nearest cluster whose cell of this kind is still free."""
+        taken_cells = {name for name, _, _ in used}
+        free = [cluster for cluster in clusters if f"spare_{cluster}_{kind}" not in taken_cells]
+        best = min(free, key=lambda cluster: math.dist(clusters[cluster], places[anchor]))
+        report.append(f"cluster {best:>3} at {clusters[best][0]:7.2f} {clusters[best][1]:7.2f} "
+                      f"for a {kind} beside {anchor}")
+        return best
+
+    # A net that gains a load more than REPEAT um away from its driver gets
+    # a spare buffer beside the driver, or its slew breaks the limit.
+    REPEAT = 30.0
+
     # ------------------------------------------------------------------------
     # CTRL bit 4, its read-back
     # ------------------------------------------------------------------------
@@ -223,7 +236,11 @@ def main():
         store = f"u_pipe{pipe}.s1_store$_DFFE_PP_"
         cluster = nearest(hit, hit, refill)
         stage = f"spare_{cluster}_flop"
-        bypassed = gate(cluster, "nor2_0", {"A": netlist.pin(store, "QN"), "B": bypass_far}, f"pipe{pipe}_bypassed")
+        store_low = netlist.pin(store, "QN")
+        if math.dist(places[store], clusters[cluster]) > REPEAT:
+            repeater = nearest_cell("buf4", store)
+            store_low = gate(repeater, "buf4", {"A": store_low}, f"pipe{pipe}_store_n")
+        bypassed = gate(cluster, "nor2_0", {"A": store_low, "B": bypass_far}, f"pipe{pipe}_bypassed")
         edits.append(("connect", stage, "D", bypassed))
         used.append((stage, netlist.master(stage), f"u_pipe{pipe}.s2_bypassed"))
         hit_n = gate(cluster, "inv2_0", {"A": netlist.pin(hit, "D")}, f"pipe{pipe}_hit_n")

@@ -204,4 +204,4 @@ max    = 0
 # (runs/metal.rst); no other net is routed again.
 [[goal]]
 figure = "nets_rerouted"
-max    = 52
+max    = 56
