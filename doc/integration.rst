@@ -466,13 +466,13 @@ Revision   ID           CTRL                                  Layout
 base       0x5044_0001  bits 2:0                              spares unused
 ECO        0x5044_0001  bits 3:0, bit 3 dirty_update_enable   base with 88 cells of edits, 122 cells
                                                               added in all, 742 threshold swaps
-metal      0x5044_0002  bits 4:0, bit 4 ptt_store_bypass      ECO with 29 spare cells rewired in metal
+metal      0x5044_0002  bits 4:0, bit 4 ptt_store_bypass      ECO with 31 spare cells rewired in metal
                                                               (runs/metal.rst)
 =========  ===========  ====================================  ========================================
 
 In the metal revision the bypass is seen at the ports only in CNT_PTT_HIT, CNT_L1_HIT and in
 which later loads hit the PTT (interface, section 13). Its layout has every cell of the ECO
-revision's in the same place, with the same master and fill, and differs only in the wiring of 52
+revision's in the same place, with the same master and fill, and differs only in the wiring of 56
 nets, none of them a clock net. Its three new registers are the spare flops spare_11_flop (CTRL bit 4)
 and spare_30_flop and spare_24_flop (the S2 bypass registers of pipes 0 and 1), which keep their
 spare names in the netlist and the chains. ``make views-metal`` writes its views like the other

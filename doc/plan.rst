@@ -558,7 +558,7 @@ SDFHx1 (new registers)                     7      1 scan flop
 =========================================  =====  =============================================
 
 The dirty-state update would therefore take about 27 inverters, about 110 two-level gates and 7
-flops. The metal change of the metal revision (interface, section 13) takes 3 flops and 26 gates
+flops. The metal change of the metal revision (interface, section 13) takes 3 flops and 28 gates
 (section 14.3). The spare set holds some multiple of the first, about 1.5% of the placed cells.
 
 14.2 Clusters
@@ -605,7 +605,7 @@ layout for this (``make spare-check``).
 14.3 Metal revision
 -------------------
 
-The metal revision uses 3 spare flops and 26 spare gates of four clusters, chosen by
+The metal revision uses 3 spare flops and 28 spare gates of six clusters, chosen by
 scripts/metal_edits.py as the clusters nearest the registers that each part of the change reads.
 The parts are given in the following table.
 
@@ -618,12 +618,15 @@ CTRL bit 4 and its read-back            1 flop,   the register with reset and wr
 ID 0x5044_0002                          9 gates   the ID read select, bit 0 cleared and bit 1 set
                                                   for it
 store bypass, each pipe                 1 flop,   the S2 bypass register, the S2 PTT hit gated by
-                                        4 gates   the S1 bypass, the S4 refill gated by the S2 one
+                                        5 gates   the S1 bypass, the S4 refill gated by the S2 one,
+                                                  and a buffer beside the S1 store register
 ======================================  ========  =================================================
 
 The new register's net runs about 150 um from the APB slave in the south-west to both pipes, so it
-is driven by the cluster's BUFx4. The PTT hit path gains an inverter and a NOR2 after the
-comparison, against the 60 ps that section 13 keeps on it.
+is driven by the cluster's BUFx4. A net that gains a load more than 30 um from its driver gets a
+spare BUFx4 beside the driver, because the slew at SS otherwise exceeds the 320 ps limit (pipe 1's
+S1 store register stands 100 um from its cluster). The PTT hit path gains an inverter and a NOR2
+after the comparison, against the 60 ps that section 13 keeps on it.
 
 15 Verification
 ===============

@@ -53,6 +53,9 @@ release-1.0 rerun,     whole sign-off    +179.1    0.0       +10.2     5 tracks 
 94d0293, base
 release-1.0 rerun,     whole sign-off    +33.6     0.0       +9.5      not taken                  0        8,224
 94d0293, ECO
+spares, base           whole sign-off    +133.3    0.0       +12.3     2 tracks on 2 edges        0        8,384
+spares, ECO            sign-off groups   +44.2     0.0       +13.0     not taken                  0        not taken
+metal                  sign-off groups   +44.2     0.0       +12.5     not taken                  0        not taken
 =====================  ================  ========  ========  ========  =========================  =======  ===========
 
 The trial run fp-l1-32-trial stood on the plan's outline of 191.214 um x
@@ -76,7 +79,9 @@ mode, hold at FF), except run eco's, whose record says how it was timed. DRC is 
 count, overflow that at the end of global routing ('not taken' where the run did not record
 it), and area the standard-cell area that sign-off's placement group reports. The release
 rows come from ``make signoff`` on a clean clone of commit 421a688 (``release-1.0.rst``), the
-rerun rows from the same on a clean clone of commit 94d0293 (same record, section 7).
+rerun rows from the same on a clean clone of commit 94d0293 (same record, section 7). The spares
+base row is the whole sign-off of the first release 1.1 clone (commit e010213), the spares ECO row
+its ECO sign-off groups up to rtl, and the metal row the ``--only`` groups of ``metal.rst``.
 
 2 Size parameter
 ================
@@ -145,6 +150,17 @@ Each run that decided something has a record of its own:
   both revisions built to GDS, both sign-off runs SIGNOFF PASS, the own
   checks and the views of both passed. Its section 7 records the same on
   commit 94d0293, with the ECO's own clock report and SLVT share added.
+* ``spares.rst`` builds the base again with 56 clusters of spare cells and a
+  longer density screen east of the 256x128 (global-route overflow 2 tracks),
+  and the ECO revision on it. Its pictures are in ``spares/``, the clusters
+  marked in ``spares.png``.
+* ``metal.rst`` makes the metal revision on 29 spare cells of the routed
+  ECO revision: edits proved before layout, 52 nets routed with every other
+  net held, no cell changed. Its picture is in ``metal/``.
+* ``release-1.1.rst`` is ``make signoff`` on a clean clone of commit 8b7f655:
+  the three revisions built to GDS, with the own checks and the views of
+  each; its section 3 gives the state of the three sign-off runs, and
+  section 4 the first clone (commit e010213) and its slew miss.
 
 4 Reproduction
 ==============
