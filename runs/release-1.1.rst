@@ -16,7 +16,10 @@ The three sign-off runs go in the background once their layouts stand. With the 
 an earlier clone still on the machine (section 4), the kernel's out-of-memory killer stopped the
 ECO and metal runs of this clone after 12 minutes, at their ``corners`` and ``frozen`` groups. Both
 were started again in the same clone by ``make signoff-run-eco`` and ``make signoff-run-metal``.
-The state of the three at the time of this record is given in section 3.
+The restarted ECO run was stopped by the same killer 8 minutes later, while an early sign-off of
+the placed base ran beside it in a working copy. The state of the runs at the time of this record
+is given in section 3. The lesson is to let no more than three sign-off runs, and nothing else of
+that size, share this machine's 47 GB.
 
 2 Steps
 =======
@@ -57,9 +60,9 @@ views-metal
 3 Sign-off runs
 ===============
 
-At the time of this record the base run had passed every group that it had finished (bench,
-coverage, routing, rtl, equiv, slack and 17 more), and the restarted ECO and metal runs were in
-their first groups, with none failed. The whole runs of the first clone (section 4) give the base
+At the time of this record the base run had passed every group that it had finished (18 of them,
+bench, coverage, routing, rtl, equiv and slack among them), the restarted metal run had passed its
+first groups (frozen among them), and the ECO run stood stopped. None had failed a group. The whole runs of the first clone (section 4) give the base
 revision's verdict on the same layout::
 
     SIGNOFF PASS parsley_dtlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -15,8 +15,8 @@ is implemented flat as the level `parsley_dtlb`.
 made in metal alone on the ECO revision's routed layout. A clean clone of commit 8b7f655 built all three revisions to GDS
 with `make signoff`, and every build step, own check and view check passed
 ([runs/release-1.1.rst](runs/release-1.1.rst)). **Release 1.1 is not yet made**: the ECO and
-metal sign-off runs of that clone were stopped by the out-of-memory killer and were running again
-when this was written, so only the base revision's whole sign-off of this state is complete.
+metal sign-off runs of that clone were stopped by the out-of-memory killer (the ECO run twice), so
+only the base revision's whole sign-off of this state is complete, from an earlier clone.
 Figures below come from that clone unless they name another run.
 
 - Base revision (level `parsley_dtlb`), now with 56 clusters of spare cells placed after global
