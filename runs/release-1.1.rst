@@ -61,9 +61,9 @@ views-metal
 ===============
 
 At the time of this record (23:44, 60 minutes into the base run) the base run had passed every
-group that it had finished (21 of them: bench, coverage, mutants, gatesim, power, routing, rtl,
+group that it had finished (22 of them: bench, coverage, mutants, gatesim, power, routing, rtl,
 equiv and slack among them) and was in its clock audit, the restarted metal run had passed its
-first 12 groups (frozen, equiv, electrical, slack and lvs among them), and the ECO run stood
+first 13 groups (frozen, equiv, electrical, slack and lvs among them), and the ECO run stood
 stopped. None had failed a group. The runs end with the session, so their verdicts are not
 recorded. The whole runs of the first clone (section 4) give the base
 revision's verdict on the same layout::
