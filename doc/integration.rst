@@ -28,6 +28,12 @@ Modes                   ``func`` and ``shift`` (scan shift at 10 ns)
 Corners                 slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C)
 ======================  ==============================================================
 
+Sections 5, 8, 9 and 11 give the figures of release 1.1, whose base holds the spare cells of section
+11: its layouts were built by ``make signoff`` on clean checkouts (runs/release-1.1.rst), and its
+views are those that run wrote. Sections 2, 3, 7 and 10 give release 1.0's figures (runs
+signoff-base and views-base) where they name that run; the spare cells changed the layout but no
+port, pin, strap or outline.
+
 2 Views
 =======
 
@@ -221,27 +227,40 @@ walk_idle the west input budget without a change to the constraints.
 ----------------------
 
 The worst slack at the ports in the functional mode is given in the following table, setup at the
-slow corner and hold at the fast corner. The figures come from the port timing reports of the views
-(``flow/views/port_timing.tcl``), with the sign-off constraints and the extracted parasitics.
+slow corner and hold at the fast corner, for each revision of release 1.1. The figures come from the
+port timing reports of the views (``flow/views/port_timing.tcl``) that ``make views``,
+``make views-eco`` and ``make views-metal`` wrote in the release 1.1 run of commit 8b7f655
+(runs/release-1.1.rst), with the sign-off constraints and the extracted parasitics.
 
-============================  =========  ===============  ==============
-Interface                     Direction  Setup, slow      Hold, fast
-============================  =========  ===============  ==============
-east                          input      245.2 ps         14.1 ps
-east                          output     209.3 ps         31.7 ps
-west                          input      250.0 ps         15.6 ps
-west                          output     255.6 ps         42.9 ps
-maintenance                   input      176.0 ps         9.3 ps
-maintenance                   output     339.1 ps         33.1 ps
-APB                           input      4,546.2 ps       13.7 ps
-APB                           output     4,713.9 ps       47.3 ps
-scan                          input      274.5 ps         15.7 ps
-scan                          output     351.2 ps         24.3 ps
-rst_n, presetn                input      882.8 ps         no check
-============================  =========  ===============  ==============
+==============  =========  ==========  ==========  ==========  ==========  ==========  ==========
+Interface       Direction  Setup,      Setup,      Setup,      Hold,       Hold,       Hold,
+                           base        ECO         metal       base        ECO         metal
+==============  =========  ==========  ==========  ==========  ==========  ==========  ==========
+east            input      277.7       232.7       232.1       11.9        11.9        11.9
+east            output     209.2       206.8       205.9       28.3        28.3        28.3
+west            input      259.2       259.1       259.1       15.6        15.6        15.6
+west            output     228.8       227.8       227.8       48.8        48.8        48.8
+maintenance     input      153.2       153.1       153.1       19.1        19.2        19.1
+maintenance     output     343.7       343.9       343.7       40.4        40.4        40.4
+APB             input      4,446.2     4,446.2     4,445.9     14.2        14.2        14.2
+APB             output     4,738.5     4,738.5     4,737.8     47.0        47.0        47.0
+scan            input      322.3       322.3       322.3       19.1        19.2        19.2
+scan            output     309.2       309.3       309.3       38.5        38.4        38.4
+rst_n, presetn  input      889.0       888.8       888.7       no check    no check    no check
+==============  =========  ==========  ==========  ==========  ==========  ==========  ==========
 
-Every output is driven by a flip-flop, and no input reaches an output through logic alone. The
-sign-off of run signoff-base met setup by 179 ps and hold by 10.2 ps over the whole block.
+All figures are in ps. The worst pins are ls1_req_valid (east input setup), ls1_base[20] (east
+input hold), ls_fill_asid[3] (east output setup), walk_rsp_valid (west input setup) and inv_valid
+(maintenance input setup and hold) in every revision. Every output is driven by a flip-flop, and no
+input reaches an output through logic alone. In none of the reports is an input path's endpoint or
+an output path's startpoint a macro pin. Over the whole block the base's sign-off (clean checkout of
+commit e010213, same layout) met setup by 133.3 ps at the slow corner and hold by 12.3 ps at the
+fast corner; the ECO and metal figures are in the README.
+
+Release 1.0 (run signoff-base) had 245.2 ps at the east inputs and 176.0 ps at the maintenance
+inputs. In release 1.1 the east inputs gained 32 ps and the maintenance inputs lost 23 ps; the
+layouts differ by the spare cells and the longer density screen under the 256x128 (specification,
+section 14), and the paths were not traced further.
 
 6 Pin order
 ===========
@@ -304,13 +323,14 @@ between the bands and on M9 between the pairs.
 8 Scan
 ======
 
-The block is full scan, with 9,775 mux-D scan flops in 16 chains and clock gates whose test enable
-is scan_en. The chains are given in the following table.
+The block is full scan, with 9,848 mux-D scan flops in 16 chains in the base revision of release
+1.1 (56 of them the spare flops of section 11), and clock gates whose test enable is scan_en. The
+chains are given in the following table.
 
 =========  =======  ============  ================  ==================
 Chains     Clock    Flops each    Scan in           Scan out
 =========  =======  ============  ================  ==================
-0 to 14    clk      645 or 646    scan_in[14:0]     scan_out[14:0]
+0 to 14    clk      650 or 651    scan_in[14:0]     scan_out[14:0]
 15         pclk     88            scan_in[15]       scan_out[15]
 =========  =======  ============  ================  ==================
 
@@ -320,15 +340,16 @@ state on through QN, so a chain inverts a bit once per flop and a chain of odd l
 complement. scan_en is 1 in the shift mode and held at 0 by case analysis in the functional mode.
 In the shift mode clk and pclk both run at 10 ns. The flop order of each chain, from scan_in on, is
 in ``4_scan_chains.txt`` beside the flow's results. The shift check (scripts/scan_shift_check.sh)
-passed on the routed netlist of the base revision.
+passed on the routed netlists of all three revisions in the release 1.1 run (851 shifts in the
+base, 852 in the ECO and metal revisions, whose longest chains hold 652 flops).
 
 9 ECO bit
 =========
 
-The chain places, threshold swaps and port-timing figures of this section are those of release
-1.0, whose base held no spare cells. In release 1.1 the ECO revision is made on the base with spare
-cells (section 11), with 742 swaps instead of 1,286 and other chain places. The sign-off figures of
-both are in the README.
+The figures of this section are those of release 1.1, whose ECO revision is made on the base with
+spare cells (section 11) by ``make eco``, in the release 1.1 run of commit 8b7f655
+(runs/release-1.1.rst). Release 1.0's figures (1,286 threshold swaps, other chain places) are in
+runs/eco-cofactor.rst.
 
 The late change is the hardware dirty-state update of the plan (doc/plan.rst, section 13). CTRL
 bit 3 enables it. Its meaning in each revision is given in the following table.
@@ -350,38 +371,23 @@ on an existing clock leaf and in an existing scan chain, which then grows by one
 =============================================  =========  ====================================
 Register                                       Chain      After
 =============================================  =========  ====================================
-u_apb.u_regs.ctrl_dirty_enable (CTRL bit 3)    4          u_apb.u_regs.count[3][31]
-u_l2.t2_dirty                                  5          u_missq.ls_fill_vpn[27]
-u_l2.t3_dirty                                  6          u_repl.copy_signature[1][4]
-u_pipe0.s1_dirty                               14         u_pipe0.s4_base_tag[2]
-u_pipe0.s2_dirty, u_pipe1.s2_dirty             9          u_pipe1.s2_vpn[28], u_pipe1.s2_vpn[17]
-u_pipe1.s1_dirty                               13         u_l1.touch1_entry[4]
+u_apb.u_regs.ctrl_dirty_enable (CTRL bit 3)    5          u_pipe1.s4_asid[2]
+u_l2.t2_dirty                                  6          u_l2.t2_vpn[9]
+u_l2.t3_dirty                                  6          u_repl.copy_signature[2][4]
+u_pipe1.s2_dirty                               7          u_pipe0.s2_asid[3]
+u_pipe0.s2_dirty                               9          u_pipe0.s2_vpn[18]
+u_pipe1.s1_dirty                               13         u_pipe0.rsp_ppn[3]
+u_pipe0.s1_dirty                               14         u_pipe0.s4_base_tag[0]
 =============================================  =========  ====================================
 
 The chain files of the two revisions differ in those places only, and the shift check passes on
-both. Inside the block the ECO revision has 1,286 more SLVT cells than the base (the threshold
-swaps of its layout step); they change no port, pin or wire. The views of the ECO revision
-(run eco-cofactor's layout, ``make views-eco`` in the working checkout) pass the same eleven
-checks as the base's. Their port timing differs from the base's as the following table shows,
-as slack in ps at the slow corner (setup) and the fast corner (hold), worst pin of each group:
-
-==============  ==================  ==================  ==================  ==================
-Group           Setup, base         Setup, ECO          Hold, base          Hold, ECO
-==============  ==================  ==================  ==================  ==================
-east inputs     245.2               187.4               14.1                14.1
-east outputs    209.3               209.2               31.7                31.7
-west inputs     250.0               250.0               15.6                15.6
-west outputs    255.6               255.4               42.9                42.9
-maint inputs    176.0               176.0               9.3                 9.3
-macro inputs    175.4               157.4               17.7                17.7
-==============  ==================  ==================  ==================  ==================
-
-The east inputs lose 58 ps of setup slack (worst pin ls1_req_valid): the capture enable of
-pipe 1's S1 registers, which that pin drives, now also drives the input mux of the new S1 dirty
-register (eco_cell_167), so its first gate is slower. The macro inputs lose 18 ps. Every other group moves
-by less than 1 ps. Inside the block the ECO revision meets setup at SS with +33.6 ps and hold at
-FF with +9.5 ps on sign-off's timing of run eco-cofactor's layout (runs/eco-cofactor.rst,
-section 5).
+both. Inside the block the ECO revision has 742 more SLVT cells than the base (the threshold
+swaps of its layout step); they change no port, pin or wire. The views of the ECO revision pass
+the same eleven checks as the base's. Their port timing is in section 5.2: the east inputs lose
+45 ps of setup slack (worst pin ls1_req_valid; in release 1.0 the same loss was traced to pipe 1's
+S1 capture enable, which also drives the input mux of the new S1 dirty register, and it was not
+traced again in release 1.1), the macro inputs gain 6 ps (124.5 to 130.5 ps), and every
+other group moves by less than 3 ps. Hold at the ports is unchanged to 0.1 ps.
 
 10 Typical-only SRAM views
 ==========================
@@ -397,21 +403,23 @@ same derate.
 The figures in the following table rest on these views and are estimates.
 
 =============================================  ============================================
-Figure                                         Value
+Figure                                         Value, base revision of release 1.1
 =============================================  ============================================
-hold into the macros, fast                     17.7 ps, PTT register file write data
-setup into the macros, slow                    175.4 ps
-setup from the macros, slow                    334.6 ps
-clk insertion delay over registers and macros  235 ps at slow (run signoff-base)
-minimum period of clk in the timing models     1,001 ps at slow
+hold into the macros, fast                     14.0 ps, PTT tag register file write data
+setup into the macros, slow                    124.5 ps
+setup from the macros, slow                    277.5 ps
+clk insertion delay over registers and macros  244.7 ps at slow (``make clock-report``)
+minimum period of clk in the timing models     1,053 ps at slow (ECO and metal: 1,150 ps)
 static drop (section 7)                        macro power from the kit's placeholder views
 =============================================  ============================================
 
-Hold into the PTT register files is 17.7 ps at the fast corner, near the block's worst hold at
-sign-off (10.2 ps), so the block's hold margin rests on a typical view. The port arcs of the
-models do not. In both corners none of the 886 endpoints of input paths and none of the 257
-startpoints of output paths is a macro pin. These figures come from the views of run
-signoff-base's layout (runs/views-base.rst, section 6).
+Hold into the PTT register files is 14.0 ps at the fast corner, near the block's worst hold at
+sign-off (12.3 ps), so the block's hold margin rests on a typical view. The port arcs of the
+models do not. In both corners none of the 886 endpoints of input paths (888 in the ECO and metal
+revisions) and none of the 257 startpoints of output paths is a macro pin. These figures come from
+the views and the clock report of the release 1.1 run of commit 8b7f655 (runs/release-1.1.rst).
+Release 1.0's figures (17.7, 175.4 and 334.6 ps, 235 ps, 1,001 ps) are in runs/views-base.rst,
+section 6.
 
 11 Spare cells and the metal revision
 =====================================
@@ -476,5 +484,6 @@ revision's in the same place, with the same master and fill, and differs only in
 nets, none of them a clock net. Its three new registers are the spare flops spare_11_flop (CTRL bit 4)
 and spare_30_flop and spare_24_flop (the S2 bypass registers of pipes 0 and 1), which keep their
 spare names in the netlist and the chains. ``make views-metal`` writes its views like the other
-two.
+two; they pass the same eleven checks, and their port timing differs from the ECO revision's by
+less than 1 ps in every group (section 5.2).
 
