@@ -2,34 +2,51 @@ name,figure,value
 parsley_dtlb,bench_l2_slots_per_cycle,1
 parsley_dtlb,bench_ptt_hit_latency,4
 parsley_dtlb,bench_translations_per_cycle,2
-parsley_dtlb,cell_area_um2,8212.59
+parsley_dtlb,cell_area_um2,8384.21
 parsley_dtlb,core_area_um2,27946.8
 parsley_dtlb,die_area_um2,28679.9
 parsley_dtlb,die_aspect,1.29583
 parsley_dtlb,excepted_endpoints,1412
 parsley_dtlb,exceptions,14
-parsley_dtlb,hold_slack_ns,0.010204
+parsley_dtlb,hold_slack_ns,0.012346
 parsley_dtlb,max_delays_ns,1.176
 parsley_dtlb,period_ns,1.176
-parsley_dtlb,power_mw,72.5644
-parsley_dtlb,setup_slack_ns,0.179089
+parsley_dtlb,power_mw,72.7048
+parsley_dtlb,setup_slack_ns,0.133307
 parsley_dtlb,synth_cells,45593
-parsley_dtlb,timed_endpoints,42516
-parsley_dtlb,wire_length_um,509934
+parsley_dtlb,timed_endpoints,42628
+parsley_dtlb,wire_length_um,515533
 parsley_dtlb_eco,bench_l2_slots_per_cycle,1
 parsley_dtlb_eco,bench_ptt_hit_latency,4
 parsley_dtlb_eco,bench_translations_per_cycle,2
-parsley_dtlb_eco,cell_area_um2,8223.7
+parsley_dtlb_eco,cell_area_um2,8396.72
 parsley_dtlb_eco,core_area_um2,27946.8
 parsley_dtlb_eco,die_area_um2,28679.9
 parsley_dtlb_eco,die_aspect,1.29583
 parsley_dtlb_eco,excepted_endpoints,1416
 parsley_dtlb_eco,exceptions,14
-parsley_dtlb_eco,hold_slack_ns,0.009523
+parsley_dtlb_eco,hold_slack_ns,0.012979
 parsley_dtlb_eco,max_delays_ns,1.176
 parsley_dtlb_eco,period_ns,1.176
-parsley_dtlb_eco,power_mw,72.6055
-parsley_dtlb_eco,setup_slack_ns,0.033611
+parsley_dtlb_eco,power_mw,72.739
+parsley_dtlb_eco,setup_slack_ns,0.044158
 parsley_dtlb_eco,synth_cells,45638
-parsley_dtlb_eco,timed_endpoints,42544
-parsley_dtlb_eco,wire_length_um,512675
+parsley_dtlb_eco,timed_endpoints,42656
+parsley_dtlb_eco,wire_length_um,518415
+parsley_dtlb_metal,bench_l2_slots_per_cycle,1
+parsley_dtlb_metal,bench_ptt_hit_latency,4
+parsley_dtlb_metal,bench_translations_per_cycle,2
+parsley_dtlb_metal,cell_area_um2,8396.72
+parsley_dtlb_metal,core_area_um2,27946.8
+parsley_dtlb_metal,die_area_um2,28679.9
+parsley_dtlb_metal,die_aspect,1.29583
+parsley_dtlb_metal,excepted_endpoints,1420
+parsley_dtlb_metal,exceptions,14
+parsley_dtlb_metal,hold_slack_ns,0.012481
+parsley_dtlb_metal,max_delays_ns,1.176
+parsley_dtlb_metal,period_ns,1.176
+parsley_dtlb_metal,power_mw,72.7453
+parsley_dtlb_metal,setup_slack_ns,0.044158
+parsley_dtlb_metal,synth_cells,45678
+parsley_dtlb_metal,timed_endpoints,42662
+parsley_dtlb_metal,wire_length_um,519134
