@@ -56,6 +56,9 @@ release-1.0 rerun,     whole sign-off    +33.6     0.0       +9.5      not taken
 spares, base           whole sign-off    +133.3    0.0       +12.3     2 tracks on 2 edges        0        8,384
 spares, ECO            sign-off groups   +44.2     0.0       +13.0     not taken                  0        not taken
 metal                  sign-off groups   +44.2     0.0       +12.5     not taken                  0        not taken
+release-1.1, base      whole sign-off    +133.3    0.0       +12.3     2 tracks on 2 edges        0        8,384
+release-1.1, ECO       whole sign-off    +44.2     0.0       +13.0     not taken                  0        8,397
+release-1.1, metal     whole sign-off    +44.2     0.0       +12.5     not taken                  0        8,397
 =====================  ================  ========  ========  ========  =========================  =======  ===========
 
 The trial run fp-l1-32-trial stood on the plan's outline of 191.214 um x
@@ -82,6 +85,8 @@ rows come from ``make signoff`` on a clean clone of commit 421a688 (``release-1.
 rerun rows from the same on a clean clone of commit 94d0293 (same record, section 7). The spares
 base row is the whole sign-off of the first release 1.1 clone (commit e010213), the spares ECO row
 its ECO sign-off groups up to rtl, and the metal row the ``--only`` groups of ``metal.rst``.
+The release-1.1 rows are the three whole sign-off runs of ``make signoff`` on a clean clone of
+commit 2421143 (``release-1.1.rst``).
 
 2 Size parameter
 ================
@@ -154,13 +159,15 @@ Each run that decided something has a record of its own:
   longer density screen east of the 256x128 (global-route overflow 2 tracks),
   and the ECO revision on it. Its pictures are in ``spares/``, the clusters
   marked in ``spares.png``.
-* ``metal.rst`` makes the metal revision on 29 spare cells of the routed
-  ECO revision: edits proved before layout, 52 nets routed with every other
+* ``metal.rst`` makes the metal revision on 31 spare cells of the routed
+  ECO revision: edits proved before layout, 56 nets routed with every other
   net held, no cell changed. Its picture is in ``metal/``.
-* ``release-1.1.rst`` is ``make signoff`` on a clean clone of commit 8b7f655:
-  the three revisions built to GDS, with the own checks and the views of
-  each; its section 3 gives the state of the three sign-off runs, and
-  section 4 the first clone (commit e010213) and its slew miss.
+* ``release-1.1.rst`` is ``make signoff`` on a clean clone of commit 2421143:
+  the three revisions built to GDS, the own checks and the views of each
+  passed, and all three sign-off runs SIGNOFF PASS. Excerpts of the sign-off
+  output are in ``release-1.1/signoff-excerpts.txt``. Its section 4 records
+  the two earlier clones (commits e010213 and 8b7f655): a slew miss in the
+  metal revision, and sign-off runs stopped by the out-of-memory killer.
 
 4 Reproduction
 ==============
