@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
-import filecmp
+import fnmatch
 import os
 import re
 import subprocess
@@ -14,6 +14,9 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import pin_order  # noqa: E402
+import sdc_inline  # noqa: E402
+import tkinter  # noqa: E402
+import tomllib  # noqa: E402
 
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
@@ -411,11 +414,55 @@ def check_spef(path, corner, layout):
 # Constraints and pin order
 # ----------------------------------------------------------------------------
 
+# The SDC runs in a bare Tcl interpreter in which every command but the
+# clocks and the delay bounds does nothing, so the figures are those that a
+# timer would take, variables and loops included.
+def sdc_figures(text):
+    interpreter = tkinter.Tcl()
+    clocks, bounds = {}, []
+
+    def create_clock(*words):
+        words = list(words)
+        name = words[words.index("-name") + 1]
+        clocks[name] = float(words[words.index("-period") + 1])
+        return ""
+
+    def set_max_delay(*words):
+        bounds.append(float(words[0]))
+        return ""
+
+    interpreter.createcommand("create_clock", create_clock)
+    interpreter.createcommand("set_max_delay", set_max_delay)
+    interpreter.eval("rename source {}")
+    interpreter.eval("proc source {args} {}")
+    interpreter.eval("proc unknown {args} {}")
+    interpreter.eval(text)
+    return clocks, bounds
+
+
+def limit_period(limits, clock, mode):
+    for entry in limits["timing"]["clock"]:
+        if fnmatch.fnmatchcase(clock, entry["name"]) and mode in entry.get("modes", [mode]):
+            return entry["period_ns"] * 1000.0
+    raise ValueError(f"no limit names clock {clock} in mode {mode}")
+
+
 @check("sdc")
-def check_sdc(path, source):
-    if not filecmp.cmp(path, source, shallow=False):
-        return False, f"{path.name} differs from {source}"
-    return True, f"{path.name} equals {source}"
+def check_sdc(path, entry, mode, limits):
+    text = Path(path).read_text()
+    if text != "\n".join(sdc_inline.inline(entry)) + "\n":
+        return False, f"{path.name} differs from {entry} with its body in place"
+    clocks, bounds = sdc_figures(text)
+    if not clocks or not bounds:
+        return False, f"{path.name} creates {len(clocks)} clocks and {len(bounds)} delay bounds"
+    wrong = [f"{name} {period:g} ps (limit {limit_period(limits, name, mode):g})"
+             for name, period in clocks.items() if abs(period - limit_period(limits, name, mode)) > 0.5]
+    bound = limits["timing"]["max_delay_ns"] * 1000.0
+    wrong += [f"max delay {value:g} ps (limit {bound:g})" for value in bounds if abs(value - bound) > 0.5]
+    if wrong:
+        return False, f"{path.name} against the limits: {', '.join(wrong)}"
+    periods = ", ".join(f"{name} {period:g}" for name, period in clocks.items())
+    return True, f"{path.name} equals {entry.name} with its body; {periods} ps, {len(bounds)} bounds of {bound:g} ps"
 
 
 @check("pins")
@@ -468,7 +515,9 @@ def main():
     parser.add_argument("views", type=Path, help="folder of one revision's views")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the revision")
     parser.add_argument("--config", default=root / "flow" / "config.mk", help="flow settings with DIE_AREA")
-    parser.add_argument("--constraints", type=Path, default=root / "constraints")
+    parser.add_argument("--sdc-stem", type=Path, default=root / "constraints" / "parsley_dtlb",
+                        help="entry files are STEM_func.sdc and STEM_shift.sdc")
+    parser.add_argument("--limits", type=Path, default=root / "signoff" / "parsley_dtlb.limits.toml")
     parser.add_argument("--clocks", default="clk pclk")
     parser.add_argument("--rtl", type=Path, help="top-level RTL to compare the ports with (default: rtl/DESIGN.v)")
     args = parser.parse_args()
@@ -495,8 +544,10 @@ def main():
     # Both corners come from the kit's one set of extraction rules.
     if len(set(spef_counts.values())) > 1:
         record("spef", False, f"the corners hold different nets: {spef_counts}")
+    with open(args.limits, "rb") as limits_file:
+        limits = tomllib.load(limits_file)
     for mode in MODES:
-        check_sdc(views / f"{design}_{mode}.sdc", args.constraints / f"{design}_{mode}.sdc")
+        check_sdc(views / f"{design}_{mode}.sdc", Path(f"{args.sdc_stem}_{mode}.sdc"), mode, limits)
     check_pins(views / f"{design}_pins.txt", layout)
     note_rtl(args.rtl or root / "rtl" / f"{design}.v", layout)
 

@@ -10,7 +10,8 @@ VIEWS_ODB         ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_DEF         ?= $(VIEWS_RESULTS)/6_final.def
 VIEWS_GDS         ?= $(VIEWS_RESULTS)/6_final.gds
 VIEWS_NETLIST     ?= $(VIEWS_RESULTS)/6_final.v
-VIEWS_CONSTRAINTS ?= $(CURDIR)/constraints
+VIEWS_SDC_STEM    ?= $(CURDIR)/constraints/$(DESIGN)
+VIEWS_LIMITS      ?= $(CURDIR)/signoff/$(DESIGN).limits.toml
 ECO_RESULTS       ?= $(BUILD)/eco/layout/results/asap7/$(DESIGN)/base
 
 VIEWS_DIR      = $(BUILD)/views/$(VIEWS_REVISION)
@@ -22,7 +23,7 @@ VIEW_FILES     = $(addprefix $(VIEWS_STEM), .gds .v .lef _slow.spef _fast.spef _
                                             _func.sdc _shift.sdc _pins.txt)
 VIEW_REPORTS   = $(addprefix $(VIEWS_STEM)_port_timing_, slow.rpt fast.rpt)
 
-.PHONY: views views-eco views-metal views-check
+.PHONY: views views-eco views-metal views-1ghz views-check
 
 views: $(VIEW_FILES) $(VIEW_REPORTS)
 	@$(MAKE) --no-print-directory views-check
@@ -35,10 +36,14 @@ views-eco:
 views-metal:
 	@$(MAKE) --no-print-directory views VIEWS_REVISION=metal VIEWS_RESULTS=$(METAL_RESULTS)
 
+views-1ghz:
+	@$(MAKE) --no-print-directory views VIEWS_REVISION=1ghz VIEWS_RESULTS=$(GRADE_RESULTS) \
+	    VIEWS_SDC_STEM=$(CURDIR)/constraints/$(DESIGN)_1ghz VIEWS_LIMITS=$(CURDIR)/signoff/$(DESIGN)_1ghz.limits.toml
+
 views-check:
 	@mkdir -p $(VIEWS_WORK)
 	@/usr/bin/time -q -f 'check %e s' -o $(VIEWS_WORK)/check.time \
-	    scripts/check_views.py $(VIEWS_DIR) --def $(VIEWS_DEF) --constraints $(VIEWS_CONSTRAINTS) \
+	    scripts/check_views.py $(VIEWS_DIR) --def $(VIEWS_DEF) --sdc-stem $(VIEWS_SDC_STEM) --limits $(VIEWS_LIMITS) \
 	    > $(VIEWS_WORK)/check.log 2>&1; status=$$?; cat $(VIEWS_WORK)/check.log; exit $$status
 
 # Every run of the router takes four threads, so the views are made one at a time.
@@ -70,9 +75,11 @@ $(VIEWS_STEM).gds: $(VIEWS_WORK)/layout.sha
 $(VIEWS_STEM).v: $(VIEWS_WORK)/layout.sha
 	$(call views_timed,netlist) cp $(VIEWS_NETLIST) $@
 
-$(VIEWS_STEM)_%.sdc: $(VIEWS_CONSTRAINTS)/$(DESIGN)_%.sdc
+# Each mode's entry file with its body in place, so that the view stands alone.
+$(VIEWS_STEM)_%.sdc: $(VIEWS_SDC_STEM)_%.sdc $(CURDIR)/constraints/$(DESIGN)_%_body.sdc FORCE
 	@mkdir -p $(VIEWS_WORK)
-	$(call views_timed,sdc_$*) cp $< $@
+	$(call views_timed,sdc_$*) scripts/sdc_inline.py $< -o $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ----------------------------------------------------------------------------
 # Abstract, parasitics and timing models
@@ -93,7 +100,7 @@ $(VIEWS_STEM)_fast.spef: $(VIEWS_STEM)_slow.spef
 
 # The models are written from the functional constraints without
 # set_driving_cell, one corner to a run.
-$(VIEWS_WORK)/$(DESIGN)_func_views.sdc: $(VIEWS_CONSTRAINTS)/$(DESIGN)_func.sdc
+$(VIEWS_WORK)/$(DESIGN)_func_views.sdc: $(VIEWS_STEM)_func.sdc
 	@mkdir -p $(VIEWS_WORK)
 	awk '/^[ \t]*set_driving_cell/ { skip = 1 } skip { skip = /\\$$/; next } { print }' $< > $@
 	! grep -n 'set_driving_cell' $@
@@ -105,9 +112,9 @@ $(VIEWS_STEM)_%.lib: $(VIEWS_STEM)_%.spef $(VIEWS_WORK)/$(DESIGN)_func_views.sdc
 	mv $@.new $@
 
 # Port slack by interface, with the sign-off constraints as they stand.
-$(VIEWS_STEM)_port_timing_%.rpt: $(VIEWS_STEM)_%.spef $(VIEWS_CONSTRAINTS)/$(DESIGN)_func.sdc \
+$(VIEWS_STEM)_port_timing_%.rpt: $(VIEWS_STEM)_%.spef $(VIEWS_STEM)_func.sdc \
                                  $(VIEWS_SCRIPTS)/port_timing.tcl $(VIEWS_SCRIPTS)/libraries.tcl
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_SPEF=$< VIEWS_SDC=$(VIEWS_CONSTRAINTS)/$(DESIGN)_func.sdc \
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_SPEF=$< VIEWS_SDC=$(VIEWS_STEM)_func.sdc \
 	    VIEWS_REPORT=$@.new $(call views_run,port_timing_$*,port_timing.tcl)
 	mv $@.new $@
 
