@@ -46,7 +46,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.sha
 $(FLOORPLAN): $(LAYOUT_DIR)/floorplan.sha
 	mkdir -p $(RESULTS_DIR)
 	cp $(NETLIST) $(RESULTS_DIR)/1_2_yosys.v
-	cp $(FUNC_SDC) $(RESULTS_DIR)/1_2_yosys.sdc
+	$(CURDIR)/scripts/sdc_inline.py $(FUNC_SDC) -o $(RESULTS_DIR)/1_2_yosys.sdc
 	$(LAYOUT_STEPS) do-1_synth do-floorplan
 	@if grep -h '$(SDC_MISS_LAYOUT)' $(LOG_DIR)/1_synth.log; then \
 	    echo "constraints that match nothing"; rm -f $@; exit 1; fi
@@ -102,6 +102,10 @@ check-floorplan:
 # outputs leave both sides, as the chains will drive them.
 EQ_DIR = $(realpath $(BUILD))/equiv
 
+# The placer's timing repair can take SLVT cells despite the dont-use list
+# (seen at 1.0 ns), so the checker reads their views too.
+EQ_SLVT_LIBS = $(filter-out %DFFHQNH2V2X%,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
+
 $(BUILD)/equiv/pass: $(PLACED_DEF) $(SYNTH_DIR)/synth.sha
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTH_TOOL) ref --threads $(THREADS) --top $(DESIGN) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) -G L1_ENTRIES=$(L1_ENTRIES) \
@@ -117,7 +121,7 @@ $(BUILD)/equiv/pass: $(PLACED_DEF) $(SYNTH_DIR)/synth.sha
 	    "  - ['in/net.v', 'in/ref.v.boxes']" \
 	    "verilog_design1_top: '$(DESIGN)'" \
 	    "verilog_design2_top: '$(DESIGN)'" \
-	    "liberty_files: [$(shell echo $(CELL_LIBS) $(MACRO_LIBS) | sed 's/\([^ ]*\)/'"'"'\1'"'"'/g; s/ /, /g')]" \
+	    "liberty_files: [$(shell echo $(CELL_LIBS) $(EQ_SLVT_LIBS) $(MACRO_LIBS) | sed 's/\([^ ]*\)/'"'"'\1'"'"'/g; s/ /, /g')]" \
 	    "mode: replace" \
 	    "golden_x: free" \
 	    "coarse_cells: true" \
@@ -187,6 +191,17 @@ eco-edits:
 	    if cmp -s $(ECO_WORK)/rewire.new $(ECO_WORK)/rewire.txt; then echo "the checker names nothing new"; exit 1; fi; \
 	    mv $(ECO_WORK)/rewire.new $(ECO_WORK)/rewire.txt; \
 	done; echo "no round of $(ECO_ROUNDS) was proved"; exit 1
+
+# Slack of the PTT and L1 hit paths of the routed layout, which fails below
+# PATHS_FLOOR (the specification's 60 ps kept for a late change).
+PATHS_FLOOR = 60
+
+paths: $(FINAL_GDS)
+	PATHS_DB=$(RESULTS_DIR)/6_final.odb PATHS_SDC=$(RESULTS_DIR)/6_final.sdc PATHS_SPEF=$(RESULTS_DIR)/6_final.spef \
+	    PATHS_REPORT=$(LAYOUT_DIR)/paths.txt PATHS_FLOOR=$(PATHS_FLOOR) \
+	    $(LAYOUT_STEPS) LAYOUT_STAGE=final run RUN_SCRIPT=$(CURDIR)/flow/eco/paths.tcl RUN_LOG_NAME_STEM=paths \
+	    > $(LAYOUT_DIR)/paths.log 2>&1; status=$$?; cat $(LAYOUT_DIR)/paths.txt; \
+	    test $$status -eq 0 || { tail -5 $(LAYOUT_DIR)/paths.log; exit 1; }
 
 # Slack of the PTT and L1 hit paths, on the base and on the ECO layout.
 eco-paths:
