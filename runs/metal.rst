@@ -11,7 +11,9 @@ of the tree of commit 8b7f655. It used 3 spare flops and 28 spare gates of six c
 removed, moved and resized no cell, and routed the 56 nets whose pins changed with every other net
 held. The equivalence checker proved the edited netlist equal to the resynthesized RTL of the
 revision, register by register, before any layout work. The layout is shown in
-``metal/routed_small.png``.
+``metal/routed_small.png``. It is drawn by openroad from the final DEF with
+``scripts/metal_picture.tcl`` and marks the 56 rerouted nets in cyan, the 31 used spare cells in
+red (a square over each) and the number of each cluster used.
 
 2 Spares used
 =============
@@ -158,3 +160,111 @@ electrical,slack,goals,frozen`` into a folder of its own)::
     figures: period_ns=1.176 setup_slack_ns=0.044158 hold_slack_ns=0.012481
 
 The whole sign-off of the metal revision is that of the release run (release-1.1.rst, section 3).
+
+7 Shift-mode path through the spares
+====================================
+
+The worst shift-mode setup path of the metal revision at SS runs from u_apb.req_addr[6] (pclk) to
+u_apb.u_regs.ack_rdata[0] (clk), a crossing bounded by set_max_delay 1176 ps. Sign-off gave it
++388.0 ps against +491.1 ps in the ECO revision (release-1.1.rst, section 3). The path was timed on
+both layouts with ``flow/metal/shift_path.tcl``, at the slow corner with the shift-mode constraints,
+in a timing session of the router (4 threads)::
+
+    FLOW_HOME=/opt/orfs/flow VIEWS_CORNER=slow \
+    PATHS_DB=build/metal/layout/results/asap7/parsley_dtlb/metal/6_final.odb \
+    PATHS_SPEF=build/metal/layout/results/asap7/parsley_dtlb/metal/6_final.spef \
+    PATHS_SDC=constraints/parsley_dtlb_shift.sdc PATHS_REPORT=shift_path_metal.rpt \
+    tools/layout.sh flow/metal/shift_path.tcl
+
+The ECO run used the same command with ``eco`` in place of ``metal`` in the database and SPEF
+paths. The reports were written outside the repository and are not committed. The script reads the final database and extracted SPEF of the revision and the constraint
+entry file as it stands (850 MHz grade, crossing bound 1176 ps), and reports the worst path, the
+branch through the decode term _34963_ and the routed length and cell places of each net on that
+branch. The slack of the worst path and of its two decode branches is given in the following
+table.
+
+===============  ==============  ================
+Path             ECO slack (ps)  Metal slack (ps)
+===============  ==============  ================
+worst            +464.6          +364.2
+through _34963_  +518.4          +364.2
+through _34977_  +464.6          +394.8
+===============  ==============  ================
+
+The difference is 100.4 ps here against 103.1 ps in sign-off. This run's absolute slacks are
+24 to 27 ps below sign-off's, and that difference was not traced. The metal figure equals that of
+ID bit 0 in section 5, taken with the layout's functional SDC (6_final.sdc), which bounds the
+crossing by the same 1176 ps.
+
+Two edits slow the path, and both follow mainly from the place of spare cluster 7 at (31.1, 19.2).
+It is the cluster nearest the read data flops (ack_rdata[0] at (30.9, 31.6)), but the address
+decode that it reads lies near (28, 46), 27 um further north. Places are the lower left corners of
+the cells in the final DEF, in um.
+
+* The read-back of bit 0 now makes a round trip through cluster 7. In the ECO revision AO21
+  _70723_ drove the flop's D over 0.5 um. In the metal revision it drives 14.1 um south to
+  spare_7_inv2_1, and spare_7_nor2_1 drives 12.1 um back north to the flop. This adds about
+  66 ps of arrival and 3.9 ps of setup time (D slew 16.5 to 51.4 ps) to every path into
+  ack_rdata[0], so the ECO's worst branch (through _34977_) loses 69.8 ps.
+* The decode term _34963_ is driven by AND3x1 _70700_ at (28.1, 46.4). It gained the loads
+  spare_11_nand2_0 at (17.0, 45.6), 11 um west, and spare_7_nand2_1 at (32.0, 19.7), 27 um south.
+  Its routed length grew from 5.8 to 48.7 um and its load from 2.9 to 12.8 fF, so the slew at
+  _70701_ rose from 42.0 to 160.3 ps. This branch had 53.8 ps more slack than the worst in the
+  ECO revision. It loses 154.2 ps, 85.1 ps of them before _70723_, and becomes the worst by
+  30.6 ps, which is the rest of the 100.4 ps.
+
+The stages of the branch through _34963_, which exists in both layouts, are compared in the
+following table. Each delay runs from the input pin of the stage to the input pin of the next,
+wire included.
+
+==================================  ========  ==========  ===========
+Stage                               ECO (ps)  Metal (ps)  Change (ps)
+==================================  ========  ==========  ===========
+req_addr[6] CLK to _70700_/C        277.1     277.1       0.0
+_70700_ AND3x1, net _34963_         46.6      100.1       +53.5
+_70701_ INVx1                       46.0      73.1        +27.1
+_70702_ OR2x2                       69.0      72.8        +3.8
+_70703_ to _70722_, four cells      167.6     168.3       +0.7
+_70723_ AO21x1, net _34986_         32.3      54.1        +21.8
+spare_7_inv2_1 INVx2                none      13.5        +13.5
+spare_7_nor2_1 NOR2x1               none      29.9        +29.9
+arrival at D                        638.6     788.9       +150.3
+library setup time                  19.0      22.9        +3.9
+slack                               +518.4    +364.2      -154.2
+==================================  ========  ==========  ===========
+
+The nets that changed on this branch are given in the following table (routed length from each
+revision's final database).
+
+=====================  ========  ==========  =====================================
+Net                    ECO (um)  Metal (um)  Loads added in the metal revision
+=====================  ========  ==========  =====================================
+_34963_                5.8       48.7        spare_11_nand2_0, spare_7_nand2_1
+_34986_                0.5       14.1        spare_7_inv2_1 (in place of the flop)
+metal_net_15_rdata0_n  none      1.8         spare_7_nor2_1
+metal_net_16_rdata0    none      12.1        ack_rdata[0] D
+=====================  ========  ==========  =====================================
+
+The lines of the two reports for these stages are::
+
+    ECO, branch through _34963_
+         3    2.9   42.0   46.2  323.2 ^ _70700_/Y (AND3x1_ASAP7_75t_L)
+         8    7.1   67.7   43.9  367.6 v _70701_/Y (INVx1_ASAP7_75t_L)
+         1    0.6   16.5   32.3  638.6 ^ _70723_/Y (AO21x1_ASAP7_75t_L)
+                    16.5    0.0  638.6 ^ u_apb.u_regs.ack_rdata[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_SL)
+
+    metal, worst path
+         5   12.8  160.3   99.1  376.3 ^ _70700_/Y (AND3x1_ASAP7_75t_L)
+         8    7.1   99.6   71.0  448.2 v _70701_/Y (INVx1_ASAP7_75t_L)
+         1    4.3   59.1   52.9  744.4 ^ _70723_/Y (AO21x1_ASAP7_75t_L)
+         1    1.4   19.1   13.3  758.8 v spare_7_inv2_1/Y (INVx2_ASAP7_75t_L)
+         1    3.6   51.4   29.0  788.0 ^ spare_7_nor2_1/Y (NOR2x1_ASAP7_75t_L)
+                    51.4    0.8  788.9 ^ u_apb.u_regs.ack_rdata[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_SL)
+                                 364.2   slack (MET)
+
+The path keeps +364.2 ps, so the layout was not changed. A later change that reads the address
+decode should take its gates from a cluster between the decode and the read data flops, or drive
+the far loads through a spare buffer, because _70700_ is a single-strength AND3. Only setup at SS
+in shift mode was timed. Hold at FF was not, as the crossing has no hold check, and neither was
+the functional mode (in which section 5 gives the same figure). Sign-off was not rerun, and the
+other read data bits served by cluster 7 (ack_rdata[1]) were not traced.
