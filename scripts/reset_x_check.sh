@@ -3,7 +3,7 @@
 # reset_x_check.sh   Four-state reset check of the control outputs
 # ----------------------------------------------------------------------------
 
-# Usage: scripts/reset_x_check.sh [--rtl DIR] [--seed N] [--work DIR] [NETLIST]
+# Usage: scripts/reset_x_check.sh --period NS [--rtl DIR] [--seed N] [--work DIR] [NETLIST]
 # Without NETLIST the RTL of DIR (default rtl/) runs. Exit 0 only on a pass.
 
 set -u
@@ -13,11 +13,13 @@ rtl_dir=$root/rtl
 seed=1
 work=$root/build/reset_x_check
 netlist=
+period=
 
 while [ $# -gt 0 ]; do
     case $1 in
         --rtl)  rtl_dir=$(cd "$2" && pwd) || exit 1; shift 2 ;;
         --seed) seed=$2; shift 2 ;;
+        --period) period=$2; shift 2 ;;
         --work) work=$(realpath -ms "$2"); shift 2 ;;
         -*)     echo "reset_x_check: FAIL unknown option $1"; exit 1 ;;
         *)      netlist=$(realpath -s "$1"); shift ;;
@@ -28,6 +30,9 @@ fail() {
     echo "reset_x_check: FAIL $target: $*"
     exit 1
 }
+
+target=${netlist:-rtl}
+[ -n "$period" ] || fail "no clk period (--period NS)"
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -64,7 +69,7 @@ echo "$root/tests/cases/reset_x_tb.sv" >> "$files"
 # Registers and memory words start at X, which is the simulator's default.
 cd "$work"
 "$root/tools/sim.sh" -f "$files" --timescale 1ns/1ps --top reset_x_tb --seed "$seed" \
-    "${options[@]}" > "$log" 2>&1
+    "+clk_period_ns=$period" "${options[@]}" > "$log" 2>&1
 status=$?
 
 result=$(grep -m1 '^RESULT ' "$log")
@@ -76,7 +81,7 @@ fi
 
 case $result in
     "RESULT PASS"*)
-        echo "reset_x_check: PASS $target: ${result#RESULT PASS }"
+        echo "reset_x_check: PASS $target at $period ns: ${result#RESULT PASS }"
         exit 0 ;;
     *)
         grep -E '^(UNKNOWN|NOT READY)' "$log" | head -20

@@ -7,7 +7,6 @@ module reset_x_tb;
     timeunit 1ns;
     timeprecision 1ps;
 
-    localparam real CLK_PERIOD   = 1.176;
     localparam real PCLK_PERIOD  = 10.0;
     localparam int  RESET_PCLKS  = 6;
     localparam int  SYNC_CLKS    = 5;       // two synchronizer flops, the reset register, margin
@@ -23,7 +22,17 @@ module reset_x_tb;
     logic clk  = 1'b0;
     logic pclk = 1'b0;
 
-    always #(CLK_PERIOD / 2.0)  clk  = ~clk;
+    // The grade's clk period comes from +clk_period_ns, so that the clk to
+    // pclk ratio of the grade is simulated; without it the run stops.
+    real clk_period;
+
+    initial begin
+        if (!$value$plusargs("clk_period_ns=%f", clk_period)) begin
+            $display("RESULT FAIL no +clk_period_ns");
+            $finish;
+        end
+        forever #(clk_period / 2.0) clk = ~clk;
+    end
 
     initial begin
         #(3.3);
@@ -254,9 +263,9 @@ module reset_x_tb;
         end
 
         if (unknowns == 0 && ready_cycle >= 0) begin
-            $display("RESULT PASS unknowns 0 ready_cycle %0d", ready_cycle);
+            $display("RESULT PASS unknowns 0 ready_cycle %0d clk_period_ns %.3f", ready_cycle, clk_period);
         end else begin
-            $display("RESULT FAIL unknowns %0d ready_cycle %0d", unknowns, ready_cycle);
+            $display("RESULT FAIL unknowns %0d ready_cycle %0d clk_period_ns %.3f", unknowns, ready_cycle, clk_period);
             $error("control outputs unknown or lookups never ready");
         end
         $finish;
