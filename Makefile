@@ -3,17 +3,20 @@
 # ----------------------------------------------------------------------------
 
 DESIGN         = parsley_dtlb
+CLK_PERIOD_NS  = 1.176
 L1_ENTRIES    ?= 24
 THREADS        = 4
 
 RTL_FILES     ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
 FUNC_SDC       = $(CURDIR)/constraints/parsley_dtlb_func.sdc
+SDC_BODY       = $(CURDIR)/constraints/parsley_dtlb_func_body.sdc
 FLOW_CONFIG    = $(CURDIR)/flow/config.mk
-FLOW_SCRIPTS   = $(addprefix $(CURDIR)/flow/,floorplan.tcl pdn.tcl scan.tcl)
+FLOW_SETTINGS  = $(FLOW_CONFIG)
+FLOW_SCRIPTS   = $(addprefix $(CURDIR)/flow/,floorplan.tcl pdn.tcl scan.tcl) $(GRADE_FLOORPLAN_INPUTS)
 PLACE_SCRIPTS  = $(addprefix $(CURDIR)/flow/,post_place.tcl spares.tcl spares.txt scan_stitch.tcl export.tcl)
 RESIZE_SCRIPTS = $(CURDIR)/flow/pre_detail_place.tcl
 CTS_SCRIPTS    = $(addprefix $(CURDIR)/flow/,pre_cts.tcl post_cts.tcl scan_reorder.tcl)
-GRT_SCRIPTS    = $(addprefix $(CURDIR)/flow/,pre_global_route.tcl post_global_route.tcl)
+GRT_SCRIPTS    = $(addprefix $(CURDIR)/flow/,pre_global_route.tcl post_global_route.tcl) $(GRADE_GRT_SCRIPTS)
 FINAL_SCRIPTS  = $(addprefix $(CURDIR)/flow/,final_report.tcl)
 CHECK_CONFIG  ?= $(FLOW_CONFIG)
 
@@ -54,7 +57,7 @@ METAL_SCRIPTS  = $(addprefix $(CURDIR)/,scripts/metal_edits.py scripts/metal_rou
                  scripts/spare_strip.py flow/metal/apply.tcl flow/metal/route.tcl)
 
 .PHONY: all synth floorplan outline place check-floorplan equiv clean FORCE
-.PHONY: resize cts grt route final clock-report slvt-share scan-check
+.PHONY: resize cts grt route final clock-report slvt-share scan-check paths
 
 all: place
 
@@ -110,16 +113,16 @@ define refresh_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-# Each stage's settings are the part of flow/config.mk above the next
+# Each stage's settings are the part of each settings file above the next
 # stage's section, so a later setting leaves the earlier stages as they are.
-settings_above = $(shell sed '/^\# $(1)/,$$d' $(FLOW_CONFIG) | sha256sum)
+settings_above = $(shell sed -s '/^\# $(1)/,$$d' $(FLOW_SETTINGS) | sha256sum)
 FLOORPLAN_SETTINGS = $(call settings_above,Placement)
 
 $(SYNTH_DIR)/synth.sha: FORCE
-	$(call refresh_stamp,$(RTL_FILES) $(FUNC_SDC) $(CURDIR)/tools/synth.tcl,L1_ENTRIES=$(L1_ENTRIES))
+	$(call refresh_stamp,$(RTL_FILES) $(FUNC_SDC) $(SDC_BODY) $(CURDIR)/tools/synth.tcl,L1_ENTRIES=$(L1_ENTRIES))
 
 $(LAYOUT_DIR)/floorplan.sha: $(NETLIST) FORCE
-	$(call refresh_stamp,$(NETLIST) $(FUNC_SDC) $(FLOW_SCRIPTS),$(FLOORPLAN_SETTINGS))
+	$(call refresh_stamp,$(NETLIST) $(FUNC_SDC) $(SDC_BODY) $(FLOW_SCRIPTS),$(FLOORPLAN_SETTINGS))
 
 $(LAYOUT_DIR)/place.sha: $(FLOORPLAN) FORCE
 	$(call refresh_stamp,$(LAYOUT_DIR)/floorplan.sha $(PLACE_SCRIPTS),$(call settings_above,Placement repair))
@@ -128,7 +131,7 @@ $(LAYOUT_DIR)/resize.sha: $(PLACED_DEF) FORCE
 	$(call refresh_stamp,$(LAYOUT_DIR)/place.sha $(RESIZE_SCRIPTS),$(call settings_above,Clock tree))
 
 $(LAYOUT_DIR)/cts.sha: $(RESIZED) FORCE
-	$(call refresh_stamp,$(LAYOUT_DIR)/resize.sha $(FUNC_SDC) $(CTS_SCRIPTS),$(call settings_above,Global route))
+	$(call refresh_stamp,$(LAYOUT_DIR)/resize.sha $(FUNC_SDC) $(SDC_BODY) $(CTS_SCRIPTS),$(call settings_above,Global route))
 
 $(LAYOUT_DIR)/grt.sha: $(CLOCKED) FORCE
 	$(call refresh_stamp,$(LAYOUT_DIR)/cts.sha $(GRT_SCRIPTS),$(call settings_above,Detailed route))
@@ -137,7 +140,7 @@ $(LAYOUT_DIR)/route.sha: $(GLOBAL_ROUTED) FORCE
 	$(call refresh_stamp,$(LAYOUT_DIR)/grt.sha,$(call settings_above,Finish))
 
 $(LAYOUT_DIR)/final.sha: $(ROUTED) FORCE
-	$(call refresh_stamp,$(LAYOUT_DIR)/route.sha $(FINAL_SCRIPTS) $(FLOW_CONFIG),)
+	$(call refresh_stamp,$(LAYOUT_DIR)/route.sha $(FINAL_SCRIPTS) $(FLOW_SETTINGS),)
 
 include tools/tools.mk
 
@@ -246,6 +249,50 @@ metal-spare-check: $(METAL_GDS)
 	    --chains $(ECO_RESULTS)/4_scan_chains.txt --used $(METAL_WORK)/used.txt
 
 # ----------------------------------------------------------------------------
+# 1.0 GHz grade
+# ----------------------------------------------------------------------------
+
+# The grade is the base RTL built again at the 1.0 ns period, in a build
+# folder of its own, with its pins at the places of the base's routed DEF;
+# grade-STEP runs the base's STEP there, so that grade-place, grade-equiv or
+# grade-scan-check work as for the base.
+GRADE          = 1ghz
+GRADE_DESIGN   = $(DESIGN)_$(GRADE)
+GRADE_BUILD    = $(BUILD)/grade
+GRADE_RESULTS  = $(GRADE_BUILD)/layout/results/asap7/$(DESIGN)/base
+GRADE_MAKE     = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) \
+                 FUNC_SDC=$(CURDIR)/constraints/$(GRADE_DESIGN)_func.sdc \
+                 FLOW_CONFIG=$(CURDIR)/flow/grade/config.mk \
+                 FLOW_SETTINGS="$(CURDIR)/flow/config.mk $(CURDIR)/flow/grade/config.mk" \
+                 GRADE_GRT_SCRIPTS=$(CURDIR)/flow/grade/post_global_route.tcl GRADE_PINS_DEF=$(FINAL_DEF) \
+                 GRADE_FLOORPLAN_INPUTS="$(CURDIR)/flow/grade/pins.tcl $(FINAL_DEF)" \
+                 CHECK_CONFIG=$(CURDIR)/flow/config.mk CLK_PERIOD_NS=1.0
+
+.PHONY: grade grade-trial
+
+grade: grade-final
+
+grade-%: $(FINAL_GDS)
+	$(GRADE_MAKE) $*
+
+# Endpoints under 60 ps at SS with the grade's constraints, by path class:
+# the released base's routed layout, then the base RTL synthesized and
+# placed at 1.0 ns (placement wires, ideal clocks).
+GRADE_TRIAL = $(GRADE_BUILD)/trial
+trial_endpoints = VIEWS_CORNER=slow ENDPOINTS_SDC=$(CURDIR)/constraints/$(GRADE_DESIGN)_func.sdc ENDPOINTS_SLACK_MAX=60 \
+                  ENDPOINTS_DB=$(1) ENDPOINTS_REPORT=$(GRADE_TRIAL)/$(2)_endpoints.tsv $(3) \
+                  tools/layout.sh flow/grade/endpoints.tcl > $(GRADE_TRIAL)/$(2).log 2>&1 \
+                  || { tail -20 $(GRADE_TRIAL)/$(2).log; exit 1; }
+
+grade-trial: $(FINAL_GDS)
+	mkdir -p $(GRADE_TRIAL)
+	$(call trial_endpoints,$(RESULTS_DIR)/6_final.odb,released,ENDPOINTS_SPEF=$(RESULTS_DIR)/6_final.spef)
+	$(GRADE_MAKE) place
+	$(call trial_endpoints,$(GRADE_RESULTS)/3_3_place_gp.odb,placed,)
+	for trial in released placed; do echo "== $$trial, below 0 ps"; scripts/path_classes.py $(GRADE_TRIAL)/$${trial}_endpoints.tsv; \
+	    echo "== $$trial, below 60 ps"; scripts/path_classes.py $(GRADE_TRIAL)/$${trial}_endpoints.tsv --below 60; done
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -254,45 +301,48 @@ metal-spare-check: $(METAL_GDS)
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 ECO_CONFIG     = signoff/$(DESIGN)_eco.toml
 METAL_CONFIG   = signoff/$(DESIGN)_metal.toml
+GRADE_CONFIG   = signoff/$(GRADE_DESIGN).toml
 CI_CHECKS      = lock,design,bench,coverage,mutants
 CI_ECO_CHECKS  = lock,design,bench
 
-.PHONY: ci ci-signoff ci-signoff-eco ci-signoff-metal ci-early
+.PHONY: ci ci-signoff ci-signoff-eco ci-signoff-metal ci-signoff-1ghz ci-early
 
-# The ECO and metal revisions' checks run beside the others, since their
-# bench builds are long and share nothing with them; their log follows at
-# the end.
-CI_STEPS      = ci-signoff place check-floorplan equiv ci-early
-CI_BACKGROUND = ci-signoff-eco-metal
+# The sign-off checks of the four configurations share nothing with the
+# layout steps, so they run side by side with them, each on a fixed share of
+# the cores; their logs follow at the end.
+CI_STEPS      = place check-floorplan equiv ci-early
+CI_BACKGROUND = ci-signoff ci-signoff-eco ci-signoff-metal ci-signoff-1ghz
+CI_CORES      = 3
 
 ci:
-	@mkdir -p $(BUILD); passed=0; failed=0; \
-	$(MAKE) --no-print-directory $(CI_BACKGROUND) > $(BUILD)/ci-background.log 2>&1 & background=$$!; \
+	@mkdir -p $(BUILD)/ci-logs; passed=0; failed=0; jobs=""; \
+	for step in $(CI_BACKGROUND); do \
+	    $(MAKE) --no-print-directory $$step > $(BUILD)/ci-logs/$$step.log 2>&1 & jobs="$$jobs $$step:$$!"; \
+	done; \
 	for step in $(CI_STEPS); do \
 	    echo "==== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "==== $$step FAILED"; fi; \
 	done; \
-	echo "==== $(CI_BACKGROUND)"; \
-	if wait $$background; then passed=$$((passed + 1)); cat $(BUILD)/ci-background.log; \
-	else failed=$$((failed + 1)); cat $(BUILD)/ci-background.log; echo "==== $(CI_BACKGROUND) FAILED"; fi; \
+	for job in $$jobs; do \
+	    echo "==== $${job%%:*}"; \
+	    if wait $${job##*:}; then passed=$$((passed + 1)); cat $(BUILD)/ci-logs/$${job%%:*}.log; \
+	    else failed=$$((failed + 1)); cat $(BUILD)/ci-logs/$${job%%:*}.log; echo "==== $${job%%:*} FAILED"; fi; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/ci
 
 ci-signoff-eco: eco-src
-	signoff run $(ECO_CONFIG) --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci-eco
+	signoff run $(ECO_CONFIG) --only $(CI_ECO_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/ci-eco
 
 ci-signoff-metal: metal-src
-	signoff run $(METAL_CONFIG) --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci-metal
+	signoff run $(METAL_CONFIG) --only $(CI_ECO_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/ci-metal
 
-# both later revisions' checks side by side, the metal log after the ECO's
-ci-signoff-eco-metal:
-	@status=0; $(MAKE) --no-print-directory ci-signoff-metal > $(BUILD)/ci-metal.log 2>&1 & metal=$$!; \
-	$(MAKE) --no-print-directory ci-signoff-eco || status=1; \
-	wait $$metal || status=1; cat $(BUILD)/ci-metal.log; exit $$status
+ci-signoff-1ghz:
+	signoff run $(GRADE_CONFIG) --only $(CI_ECO_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/ci-1ghz
 
 ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
@@ -303,35 +353,40 @@ include flow/views/views.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off of each revision, the project's own checks of the
-# targets that the command does not measure, and the hand-off views of both.
+# The whole sign-off of each configuration, the project's own checks of the
+# targets that the command does not measure, and the hand-off views of each.
 # Every step runs; the last line counts them.
-.PHONY: signoff signoff-run signoff-run-eco signoff-run-metal reset-check reset-check-netlist
+.PHONY: signoff signoff-run signoff-run-eco signoff-run-metal signoff-run-1ghz reset-check reset-check-netlist
 .PHONY: eco-reset-check-netlist metal-reset-check-netlist
 
-# The sign-off runs of the three revisions go in the background, each once
-# its layout stands, beside the other steps; their logs follow in order.
-SIGNOFF_LOGS = $(BUILD)/signoff-logs
+# The sign-off runs go in the background, each once its layout stands,
+# beside the other steps. More than three at once ran out of memory, so the
+# grade's run waits for the base's. Their logs follow in order.
+SIGNOFF_LOGS  = $(BUILD)/signoff-logs
+SIGNOFF_CORES = 5
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); passed=0; failed=0; jobs=""; \
 	run() { echo "==== $$1"; if $(MAKE) --no-print-directory $$1; then passed=$$((passed + 1)); \
 	        else failed=$$((failed + 1)); echo "==== $$1 FAILED"; fi; }; \
-	background() { $(MAKE) --no-print-directory $$1 > $(SIGNOFF_LOGS)/$$1.log 2>&1 & jobs="$$jobs $$1:$$!"; }; \
-	run final; background signoff-run; \
+	background() { $(MAKE) --no-print-directory $$1 > $(SIGNOFF_LOGS)/$$1.log 2>&1 & last="$$1:$$!"; }; \
+	finish() { echo "==== $${1%%:*}"; \
+	           if wait $${1##*:}; then passed=$$((passed + 1)); cat $(SIGNOFF_LOGS)/$${1%%:*}.log; \
+	           else failed=$$((failed + 1)); cat $(SIGNOFF_LOGS)/$${1%%:*}.log; echo "==== $${1%%:*} FAILED"; fi; }; \
+	run final; background signoff-run; base_job=$$last; \
 	for step in check-floorplan equiv reset-check reset-check-netlist scan-check clock-report slvt-share \
 	            spare-check eco; do run $$step; done; \
-	background signoff-run-eco; \
+	background signoff-run-eco; jobs="$$jobs $$last"; \
 	for step in eco-scan-check eco-clock-report eco-slvt-share eco-spare-check eco-reset-check-netlist \
 	            metal; do run $$step; done; \
-	background signoff-run-metal; \
+	background signoff-run-metal; jobs="$$jobs $$last"; \
 	for step in metal-scan-check metal-clock-report metal-slvt-share metal-spare-check metal-reset-check-netlist \
-	            metal-paths views views-eco views-metal; do run $$step; done; \
-	for job in $$jobs; do \
-	    echo "==== $${job%%:*}"; \
-	    if wait $${job##*:}; then passed=$$((passed + 1)); cat $(SIGNOFF_LOGS)/$${job%%:*}.log; \
-	    else failed=$$((failed + 1)); cat $(SIGNOFF_LOGS)/$${job%%:*}.log; echo "==== $${job%%:*} FAILED"; fi; \
-	done; \
+	            metal-paths grade grade-check-floorplan grade-equiv grade-reset-check grade-reset-check-netlist \
+	            grade-scan-check grade-clock-report grade-slvt-share grade-spare-check grade-paths \
+	            views views-eco views-metal views-1ghz; do run $$step; done; \
+	finish $$base_job; \
+	background signoff-run-1ghz; jobs="$$jobs $$last"; \
+	for job in $$jobs; do finish $$job; done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -339,22 +394,25 @@ signoff:
 SIGNOFF_FLAGS ?=
 
 signoff-run: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-run-eco: eco
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-run-metal: metal
-	signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS)
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-run-1ghz: grade
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 reset-check:
-	scripts/reset_x_check.sh
+	scripts/reset_x_check.sh --period $(CLK_PERIOD_NS) --work $(BUILD)/reset_x_check
 
 reset-check-netlist: $(FINAL_NETLIST)
-	scripts/reset_x_check.sh --work $(BUILD)/reset_x_check_netlist $(FINAL_NETLIST)
+	scripts/reset_x_check.sh --period $(CLK_PERIOD_NS) --work $(BUILD)/reset_x_check_netlist $(FINAL_NETLIST)
 
 eco-reset-check-netlist: $(ECO_GDS)
-	scripts/reset_x_check.sh --work $(ECO_DIR)/reset_x_check_netlist $(ECO_RESULTS)/6_final.v
+	scripts/reset_x_check.sh --period $(CLK_PERIOD_NS) --work $(ECO_DIR)/reset_x_check_netlist $(ECO_RESULTS)/6_final.v
 
 metal-reset-check-netlist: $(METAL_GDS)
-	scripts/reset_x_check.sh --work $(METAL_DIR)/reset_x_check_netlist $(METAL_RESULTS)/6_final.v
+	scripts/reset_x_check.sh --period $(CLK_PERIOD_NS) --work $(METAL_DIR)/reset_x_check_netlist $(METAL_RESULTS)/6_final.v

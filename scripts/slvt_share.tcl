@@ -70,6 +70,66 @@ if {$cells == 0} {
     exit 1
 }
 
+# ----------------------------------------------------------------------------
+# Share by unit
+# ----------------------------------------------------------------------------
+
+# Registers and macros carry their unit in their names, and the tree and
+# spare cells their kind. A gate with a made-up name counts to the unit of
+# the first named cell that it drives, up to 16 levels down.
+proc named_unit {name} {
+    set name [string map {\\ ""} $name]
+    if {[regexp {^(u_[a-z0-9_]+)[.\[]} $name -> unit]} { return $unit }
+    if {[regexp {^(clkbuf|clkload|clknet|cts)} $name]} { return "clock tree" }
+    if {[string match spare_* $name]} { return "spares" }
+    if {[regexp {^(port_buffer|input|output)[0-9]*$} $name]} { return "ports" }
+    return ""
+}
+
+proc driven_unit {inst} {
+    set front [list $inst]
+    set seen [dict create [$inst getName] 1]
+    for {set level 0} {$level < 16 && [llength $front]} {incr level} {
+        set next {}
+        foreach cell $front {
+            foreach iterm [$cell getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                if {[llength [$net getBTerms]]} { return "ports" }
+                foreach load [$net getITerms] {
+                    set other [$load getInst]
+                    set other_name [$other getName]
+                    if {[dict exists $seen $other_name]} continue
+                    dict set seen $other_name 1
+                    set unit [named_unit $other_name]
+                    if {$unit ne "" && $unit ne "clock tree"} { return $unit }
+                    lappend next $other
+                }
+            }
+        }
+        set front $next
+    }
+    return "unattributed"
+}
+
+set units {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    if {[$master isBlock] || ![string match *_ASAP7_75t_* $name] || [regexp {^(FILLER|TAPCELL|DECAP)} $name]} continue
+    set unit [named_unit [$inst getName]]
+    if {$unit eq ""} { set unit [driven_unit $inst] }
+    dict incr units "$unit cells"
+    if {[string match *_ASAP7_75t_SL $name]} { dict incr units "$unit slvt" }
+}
+puts [format "%-14s %8s %8s %7s" unit cells slvt share]
+foreach unit [lsort -unique [lmap key [dict keys $units] { lrange $key 0 end-1 }]] {
+    set unit_cells [dict get $units "$unit cells"]
+    set unit_slvt [expr {[dict exists $units "$unit slvt"] ? [dict get $units "$unit slvt"] : 0}]
+    puts [format "%-14s %8d %8d %6.1f%%" $unit $unit_cells $unit_slvt [expr {100.0 * $unit_slvt / $unit_cells}]]
+}
+
 set share [expr {double([dict get $counts slvt]) / $cells}]
 puts [format "share       %8.1f %%  limit %.0f %%" [expr {100.0 * $share}] [expr {100.0 * $share_limit}]]
 if {$share > $share_limit} {

@@ -26,6 +26,10 @@ set groups {
     l1_hit  {rsp_hit ev_l1_hit ev_miss rsp_replay m_valid s4_refill rsp_ppn rsp_attr}
 }
 
+# With PATHS_FLOOR set, a slack below it fails the run.
+set floor [expr {[info exists ::env(PATHS_FLOOR)] ? $::env(PATHS_FLOOR) : ""}]
+set below 0
+
 set channel [open $::env(PATHS_REPORT) w]
 puts $channel "wires $wires"
 foreach pipe {u_pipe0 u_pipe1} {
@@ -38,16 +42,24 @@ foreach pipe {u_pipe0 u_pipe1} {
         }
         if {![llength $pins]} {
             puts $channel "$pipe $group no registers"
+            if {$floor ne ""} { incr below }
             continue
         }
         set path [find_timing_paths -path_delay max -corner slow -to $pins]
         set slack [get_property $path slack]
         set end [get_full_name [get_property $path endpoint]]
         puts $channel [format "%-8s %-8s slack %8.1f ps  at %s" $pipe $group $slack $end]
+        if {$floor ne "" && $slack < $floor} { incr below }
     }
+}
+if {$floor ne ""} {
+    puts $channel [format "floor %.1f ps: %d of 4 groups below" $floor $below]
 }
 close $channel
 
 set channel [open $::env(PATHS_REPORT)]
 puts [read $channel]
 close $channel
+if {$below} {
+    error "$below groups below the floor of $floor ps"
+}
