@@ -289,8 +289,11 @@ grade-trial: $(FINAL_GDS)
 	$(call trial_endpoints,$(RESULTS_DIR)/6_final.odb,released,ENDPOINTS_SPEF=$(RESULTS_DIR)/6_final.spef)
 	$(GRADE_MAKE) place
 	$(call trial_endpoints,$(GRADE_RESULTS)/3_3_place_gp.odb,placed,)
-	for trial in released placed; do echo "== $$trial, below 0 ps"; scripts/path_classes.py $(GRADE_TRIAL)/$${trial}_endpoints.tsv; \
-	    echo "== $$trial, below 60 ps"; scripts/path_classes.py $(GRADE_TRIAL)/$${trial}_endpoints.tsv --below 60; done
+	for trial in released placed; do \
+	    echo "== $$trial, below 0 ps"; scripts/path_classes.py $(GRADE_TRIAL)/$${trial}_endpoints.tsv || exit 1; \
+	    echo "== $$trial, below 60 ps"; scripts/path_classes.py $(GRADE_TRIAL)/$${trial}_endpoints.tsv --below 60 || exit 1; \
+	done > $(GRADE_TRIAL)/classes.txt
+	cat $(GRADE_TRIAL)/classes.txt
 
 # ----------------------------------------------------------------------------
 # Continuous integration
