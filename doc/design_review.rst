@@ -153,3 +153,36 @@ S5    The new register's net runs from the APB slave to     medium    Only the e
       check of tree cells and places does not see. Hold at            listed. Hold at FF is reported on the changed        changed paths (runs/metal.rst)
       FF is +9.5 ps in the ECO revision.                              paths.
 ====  ====================================================  ========  ===================================================  ===============================
+
+5 Review of the 1.0 GHz grade plan
+==================================
+
+The plan for the 1.0 GHz grade of the base revision (specification, section 16) was reviewed before
+its layout was built. The cases are given in the following table.
+
+====  ====================================================  ========  ===================================================  ===============================
+No.   Failing case                                          Severity  Fix                                                  Covered by
+====  ====================================================  ========  ===================================================  ===============================
+G1    Only the sign-off run could set a period variable     high      Both grades share one SDC body per mode, and each    ``make views-1ghz`` (sdc check
+      in the SDC. Synthesis, repair after the tree, the               grade has an entry file per mode that sets the core  against the grade's limits),
+      port-timing reports, the timing models and the                  period and the crossing bound. Every step of the     seen to fail on the grade's
+      views' SDC read the functional SDC as it is, so the             grade reads its entry. The views check compares the  views built with the 850 MHz
+      grade would be built at 1.176 ns and its hand-off               period and bound of each view's SDC with the         SDC; base DEF byte-identical
+      would report inv_valid at +153 ps where it has                  revision's limits. The base's constraints stay       after the split
+      about -23 ps.                                                   equal in effect.                                     (runs/grade.rst, section 2)
+G2    The 60 ps kept at SS on the PTT and L1 hit logic      medium    The grade keeps at least 60 ps there, reported by    ``make grade-paths``, which
+      for a late change falls to about +36 and +22 ps on              a path script that fails below the floor.            fails below 60 ps (seen to
+      the L1 hit paths with a straight 176 ps cut.                                                                         fail at a floor of 1000 ps)
+G3    Port registers are held within 5% of the period       medium    No clock offset on a port register. Port paths       sign-off ``clocks`` (port
+      (50 ps) of the mean arrival, and their hold at FF               close by placement and sizing. Offsets are allowed   register skew) and ``slack``
+      is small (east S0 +12 ps, inv_valid's flop                      only on internal sinks and macro clock pins.         (hold at FF) of the grade;
+      +19 ps), so delaying them costs hold.                                                                                the layout uses no offset
+G4    The worst path at 850 MHz (event_walk to              medium    The trial adds a class of other flop-to-flop paths   ``make grade-trial``
+      count[4][31], +133 ps) is in none of the listed                 (statistics counters, miss queue, L2 control and     (specification, section 16.2)
+      classes, and the released netlist was synthesized               the rest), and no RTL change is made before a
+      for 1.176 ns, so its paths could call for a                     layout synthesized and placed at 1.0 ns shows a
+      retiming that resynthesis makes needless.                       path that cannot close.
+G5    The reset X check's bench fixes the clk period at     low       The check takes the period as a plusarg and fails    ``make grade-reset-check`` and
+      1.176 ns, so a run for the grade simulates the                  without it. The grade's run uses 1.0 ns, and the     ``grade-reset-check-netlist``
+      850 MHz clock ratio to pclk.                                    result line names the period.
+====  ====================================================  ========  ===================================================  ===============================

@@ -650,3 +650,130 @@ Figure                                   Meaning                                
 ``FIGURE l2_slots_per_cycle``            L2 slots used per cycle while L2 work waits    >= 1.0
 ``FIGURE ptt_hit_latency``               largest base-to-response count of a PTT hit    <= 4
 =======================================  =============================================  ======
+
+16 The 1.0 GHz grade
+====================
+
+The grade ``parsley_dtlb_1ghz`` is the base revision's RTL built again for a clk period of 1.0 ns at
+the slow corner, for the processor's faster part. It keeps the released outline (192.78 x 148.77 um),
+the pins at their released places, the ports, the registers, the cycle behaviour and the ID of the
+base, so that it takes the base's place in the core floorplan unchanged. Its layout is its own,
+built by ``make grade`` from the same floorplan, power grid, scan, clock tree and spare-cell scripts
+as the base's, in build/grade/.
+
+16.1 Targets and budgets
+------------------------
+
+The grade's limits are the base's with clk at 1.0 ns and the crossings and asynchronous inputs
+bounded by 1.0 ns. pclk and scan shift stay at 100 MHz. The port budgets are the specification's,
+so the whole 176 ps of the shorter cycle falls inside the block. The internal times are given in the
+following table.
+
+===============================  ===================================================
+Path                             Internal time at 1.0 ns
+===============================  ===================================================
+east input to S0 or S1 register  1,000 - 470 = 530 ps, less 35 ps uncertainty
+S4 register to east output       1,000 - 530 = 470 ps, less 35 ps uncertainty
+west input or output             1,000 - 640 = 360 ps, less 35 ps uncertainty
+south maintenance port           1,000 - 590 = 410 ps, less 35 ps uncertainty
+APB                              10 - 5 = 5 ns on pclk
+===============================  ===================================================
+
+The PTT and L1 hit endpoints keep at least 60 ps of setup slack at SS for a late change, as in
+section 13. The specification's macro power is taken at 850 MHz, so the grade's figures are those
+times 1000/850, and the sign-off adds to each view's own power as in section 10.2. The view's own
+power grows by the same ratio. The figures are given in the following table.
+
+==================  =====  ==============  ===========  ========
+Macro               Count  Specification   View's own   Added
+                           (mW each)       (mW each)    (mW)
+==================  =====  ==============  ===========  ========
+fakeram_256x64      16     1.76            2.847        0
+fakeram_256x128     1      2.94            2.852        0.088
+fakeram7_256x32     1      1.18            2.846        0
+fakeregfile_64x64   4      1.18            5.547        0
+==================  =====  ==============  ===========  ========
+
+16.2 Paths of the released base at 1.0 ns
+-----------------------------------------
+
+The released base's routed database (release 1.1) was timed at SS with the grade's constraints and
+its own extracted parasitics, with no new layout (``make grade-trial``). Of its endpoints, 175 miss
+and 808 have less than 60 ps. The misses are given by class in the following table, with the fix
+planned at each cause.
+
+====================================  =====  ========  ==============================================  ==========================================
+Class                                 Count  Worst ps  Worst path                                      Planned fix
+====================================  =====  ========  ==============================================  ==========================================
+east ports                            0                                                                none
+west ports                            0                                                                none
+south ports                           26     -22.8     inv_valid to u_maint.l1_inv_vpn[24]             placement near the pins and sizing, no
+                                                                                                       clock offset on port registers
+macro outputs (tag compare, state     0                                                                none
+word, data select)
+paths into macros                     28     -51.5     u_l2.pfill_state[1] to the 256x128's wd_in[64]  buffering and sizing of the fill into the
+                                                                                                       state macro
+clk/pclk crossing                     0                                                                none
+pipes and L1 search                   72     -47.6     u_pipe0.s4_vpn[19] to u_missq.waiting[0]        resynthesis at 1.0 ns, sizing, SLVT
+APB statistics counters               11     -52.8     u_apb.u_regs.event_replay[1] to count[3][31]    resynthesis at 1.0 ns (the counter's
+                                                                                                       carry chain), sizing
+replacement and copy                  37     -32.8     u_repl.copy_valid[1] to copy_tag_valid[3][5]    resynthesis, sizing
+prefetch buffer                       1      -11.1     u_walk.offer_mask[4] to u_pfb.usefulness[2][2]  sizing
+miss queue, L2 control, maintenance,  0                                                                none
+walker, other
+====================================  =====  ========  ==============================================  ==========================================
+
+Every class that misses is one of flop-to-flop or macro input paths in a netlist that was
+synthesized for 1.176 ns, so the first step is resynthesis at 1.0 ns rather than a change of the RTL.
+
+16.3 Paths of the RTL synthesized and placed at 1.0 ns
+------------------------------------------------------
+
+Synthesis at 1.0 ns estimated the clock missed by 21 ps (2.1%, walk_rsp_ready to its port), against
+4 ps to spare at 1.176 ns, with 45,767 cells against 45,615. The placed database was timed with the
+same constraints, with the pins fixed at the released places, on placement wires with ideal clocks
+and LVT cells, before repair. Of its endpoints, 28 miss and 124 have less than 60 ps. The misses are
+given by class in the following table.
+
+====================================  =====  ========  ===================================================
+Class                                 Count  Worst ps  Worst path
+====================================  =====  ========  ===================================================
+pipes and L1 search                   26     -19.0     u_l1.g_entry[6].vpn[19] to u_missq.ls_fill_vpn[2]
+other ports                           2      -26.2     u_pipe1.s2_base_tag[1] to scan_out[14]
+every other class                     0
+====================================  =====  ========  ===================================================
+
+Resynthesis closes the counters, the replacement logic, the macro inputs and the south port paths
+before any repair. What is left is the L1 search into the miss queue's fill notice and the S4
+response registers, which timing repair after the tree sizes, and the last flop of chain 14 to its
+scan output in the functional mode. No path showed that it could not
+close, so the RTL has no patch for the grade.
+
+16.4 Fixes in order of cost
+---------------------------
+
+The fixes were planned in this order, and each is used only as far as the layout needs it.
+
+1. Placement and macro places within the outline. The grade keeps the base's floorplan and the
+   timing-driven placement.
+2. Buffering and sizing by the repairs after placement, the tree and global routing, with SLVT
+   cells from the tree on, at most 35% of the cells.
+3. Clock latency adjustments on internal sinks and macro clock pins within the 80 ps skew limit.
+   Port registers get none, because sign-off holds them within 50 ps of the mean arrival and their
+   hold at FF is small.
+4. RTL retiming, only where a report of the layout synthesized and placed at 1.0 ns shows a path
+   that cannot close, as a patch applied to a copy under build/ that keeps every port's cycle
+   behaviour.
+
+The layout closed with steps 1 and 2 (runs/grade.rst).
+
+16.5 Hold, drop and power
+-------------------------
+
+Hold at FF grows harder with every SLVT swap. In the release 1.1 sign-off power report, the base's
+SLVT cells leak 0.035 mW of its 2.94 mW at the typical corner and its macros 2.84 mW, so the leakage
+that the grade's extra swaps add is small against the dynamic power, which scales with the clock. The estimates before layout
+were as follows. The power is the base's 69.7 mW of internal and switching power times 1000/850,
+82.0 mW, plus 2.94 mW of leakage and about 0.02 mW for twice the SLVT cells, about 85 mW in all. The
+static drop grows with the current, from 0.96% and 1.09% to about 1.12% and 1.28% per rail, within
+the 3% limit. Hold repair keeps its 15 ps margin at FF, as in the base.
