@@ -487,3 +487,58 @@ spare names in the netlist and the chains. ``make views-metal`` writes its views
 two; they pass the same eleven checks, and their port timing differs from the ECO revision's by
 less than 1 ps in every group (section 5.2).
 
+
+12 The 1.0 GHz grade
+====================
+
+The grade ``parsley_dtlb_1ghz`` is the base revision built for clk at 1.0 ns. Its ports, pin
+shapes, pin order, outline, supply straps, registers, ID and cycle behaviour are the base's, so it
+drops into the base's place in the core floorplan unchanged. The sign-off's ``[frozen]`` table
+compares its ports, pins, pin order and outline with the base's routed DEF and finds no change. Its
+cells, clock tree and wires are its own. What differs for the parent is given in the following
+table.
+
+======================  ==========================================  ==========================================
+Item                    Base                                        Grade
+======================  ==========================================  ==========================================
+clk period              1.176 ns                                    1.0 ns
+Crossing bound          1.176 ns                                    1.0 ns
+Constraints             constraints/parsley_dtlb_{func,shift}.sdc   constraints/parsley_dtlb_1ghz_{func,shift}.sdc
+Views                   build/views/base/                           build/views/1ghz/ (``make views-1ghz``)
+======================  ==========================================  ==========================================
+
+Both grades' constraint entries read one body per mode, and each view's SDC is its entry with the
+body in place. The views check compares the clock periods and delay bounds of every view's SDC with
+its configuration's limits.
+
+The worst slack at the ports of the grade in the functional mode is given in the following table,
+setup at the slow corner and hold at the fast corner. The figures come from the port timing reports
+of ``make views-1ghz`` on the grade's layout (runs/grade.rst), at 1.0 ns with the grade's
+constraints.
+
+==============  =========  ==========  ==========  ===============================================
+Interface       Direction  Setup (ps)  Hold (ps)   Worst pins (setup, hold)
+==============  =========  ==========  ==========  ===============================================
+east            input      113.0       4.8         ls1_req_valid, ls1_req_pc_hash[11]
+east            output     101.0       37.9        ls_fill_asid[11], ls0_rsp_valid
+west            input      97.5        11.0        walk_rsp_valid, walk_rsp_line[365]
+west            output     124.1       47.1        walk_req_vpn[0], walk_req_vpn[27]
+maintenance     input      67.8        11.9        inv_valid, inv_op[0]
+maintenance     output     203.4       40.5        inv_ready, inv_done
+APB             input      4,314.0     12.1        apb_psel, apb_pwdata[6]
+APB             output     4,763.7     51.7        apb_prdata[12], apb_pready
+scan            input      135.8       14.8        scan_in[13], scan_in[4]
+scan            output     168.3       32.8        scan_out[14], scan_out[3]
+rst_n, presetn  input      705.9       no check    rst_n
+==============  =========  ==========  ==========  ===============================================
+
+The east inputs have the least hold at the fast corner, 4.8 ps in this report against 11.9 ps in
+the base. The sign-off's hold report of the same layout gives the same worst path
+(ls1_req_pc_hash[11] into u_pipe1.s1_pc_hash[11]) 9.3 ps, and the 4.5 ps between the two reports
+was not traced. The parent must check these ports in its own flat timing, because a path across
+the boundary can read a few ps worse there than in the block alone. The timing models give clk an insertion delay of 170.1 to 214.7 ps at the
+slow corner and 116.2 to 145.6 ps at the fast corner (pclk 48.3 to 53.9 ps and 32.6 to 38.3 ps),
+and a median clock-to-output of 374.6 ps and 225.7 ps. Over all registers and macro clock pins the
+grade's tree has 234.1 ps of insertion and 39.6 ps of skew at the slow corner (``make
+grade-clock-report``). The block draws about 84 mW at 1.0 GHz with the workload's activity, against
+72.7 mW for the base at 850 MHz (section 10 applies to both).
