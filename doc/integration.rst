@@ -10,11 +10,11 @@ Parsley-DTLB integration notes
 1 Block
 =======
 
-Parsley-DTLB is the data TLB of one CPU core. It is a flat hard block in ASAP7, built for 850 MHz
-at the slow corner, with about 57,000 standard cells and 22 SRAM and register file macros. Its
-function, ports and registers are stated in the interface document (doc/interface.rst). This
-document gives what the parent needs to place, connect, time and test the block. The main figures
-of the routed base revision are given in the following table.
+Parsley-DTLB is the data TLB of one CPU core. It is a flat hard block in ASAP7, built for 850 MHz at
+the slow corner (and as a 1.0 GHz grade, section 12), with about 57,000 standard cells and 22 SRAM
+and register file macros. Its function, ports and registers are stated in the interface document
+(doc/interface.rst). This document gives what the parent needs to place, connect, time and test the
+block. The main figures of the routed base revision are given in the following table.
 
 ======================  ==============================================================
 Item                    Value
@@ -30,7 +30,8 @@ Corners                 slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C)
 
 Sections 5, 8, 9 and 11 give the figures of release 1.1, whose base holds the spare cells of section
 11: its layouts were built by ``make signoff`` on clean checkouts (runs/release-1.1.rst), and its
-views are those that run wrote. Sections 2, 3, 7 and 10 give release 1.0's figures (runs
+views are those that run wrote. Release 1.2 rebuilt those layouts byte for byte and adds the 1.0 GHz
+grade of section 12 (runs/release-1.2.rst). Sections 2, 3, 7 and 10 give release 1.0's figures (runs
 signoff-base and views-base) where they name that run; the spare cells changed the layout but no
 port, pin, strap or outline.
 
@@ -513,8 +514,8 @@ its configuration's limits.
 
 The worst slack at the ports of the grade in the functional mode is given in the following table,
 setup at the slow corner and hold at the fast corner. The figures come from the port timing reports
-of ``make views-1ghz`` on the grade's layout (runs/grade.rst), at 1.0 ns with the grade's
-constraints.
+of ``make views-1ghz`` on the grade's layout in the release 1.2 run (runs/release-1.2.rst), at
+1.0 ns with the grade's constraints.
 
 ==============  =========  ==========  ==========  ===============================================
 Interface       Direction  Setup (ps)  Hold (ps)   Worst pins (setup, hold)

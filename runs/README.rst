@@ -59,6 +59,10 @@ metal                  sign-off groups   +44.2     0.0       +12.5     not taken
 release-1.1, base      whole sign-off    +133.3    0.0       +12.3     2 tracks on 2 edges        0        8,384
 release-1.1, ECO       whole sign-off    +44.2     0.0       +13.0     not taken                  0        8,397
 release-1.1, metal     whole sign-off    +44.2     0.0       +12.5     not taken                  0        8,397
+grade, attempt 1       sign-off groups   +60.7     0.0       +11.6     2 tracks on 2 edges        0        not taken
+grade, attempt 2       sign-off groups   +59.3     0.0       +11.5     1 track on 1 edge          0        not taken
+grade, attempt 3       whole sign-off    +60.2     0.0       +11.4     2 tracks on 2 edges        0        8,364
+grade, attempt 4       sign-off groups   +69.7     0.0       +9.3      1 track on 1 edge          0        not taken
 =====================  ================  ========  ========  ========  =========================  =======  ===========
 
 The trial run fp-l1-32-trial stood on the plan's outline of 191.214 um x
@@ -86,7 +90,8 @@ rerun rows from the same on a clean clone of commit 94d0293 (same record, sectio
 base row is the whole sign-off of the first release 1.1 clone (commit e010213), the spares ECO row
 its ECO sign-off groups up to rtl, and the metal row the ``--only`` groups of ``metal.rst``.
 The release-1.1 rows are the three whole sign-off runs of ``make signoff`` on a clean clone of
-commit 2421143 (``release-1.1.rst``).
+commit 2421143 (``release-1.1.rst``). The grade rows are the 1.0 GHz grade's attempts of
+``grade.rst``, made in the working checkout at 1.0 ns with the grade's constraints.
 
 2 Size parameter
 ================
@@ -168,6 +173,10 @@ Each run that decided something has a record of its own:
   output are in ``release-1.1/signoff-excerpts.txt``. Its section 4 records
   the two earlier clones (commits e010213 and 8b7f655): a slew miss in the
   metal revision, and sign-off runs stopped by the out-of-memory killer.
+* ``grade.rst`` builds the 1.0 GHz grade: the released base and the grade's
+  placement timed at 1.0 ns by path class (``grade/trial-classes.txt``),
+  four attempts (scan-enable slew, pins at the released places), the
+  overflow trials and the final layout. Its picture is in ``grade/``.
 
 4 Reproduction
 ==============

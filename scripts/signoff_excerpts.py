@@ -18,7 +18,8 @@ from pathlib import Path
 
 RUNS = [("signoff-run", "parsley_dtlb"),
         ("signoff-run-eco", "parsley_dtlb_eco"),
-        ("signoff-run-metal", "parsley_dtlb_metal")]
+        ("signoff-run-metal", "parsley_dtlb_metal"),
+        ("signoff-run-1ghz", "parsley_dtlb_1ghz")]
 
 # group -> item names to copy (None copies every item of the group)
 ITEMS = {
