@@ -63,6 +63,10 @@ grade, attempt 1       sign-off groups   +60.7     0.0       +11.6     2 tracks 
 grade, attempt 2       sign-off groups   +59.3     0.0       +11.5     1 track on 1 edge          0        not taken
 grade, attempt 3       whole sign-off    +60.2     0.0       +11.4     2 tracks on 2 edges        0        8,364
 grade, attempt 4       sign-off groups   +69.7     0.0       +9.3      1 track on 1 edge          0        not taken
+release-1.2, base      whole sign-off    +133.3    0.0       +12.3     2 tracks on 2 edges        0        8,384
+release-1.2, ECO       whole sign-off    +44.2     0.0       +13.0     not taken                  0        8,397
+release-1.2, metal     whole sign-off    +44.2     0.0       +12.5     not taken                  0        8,397
+release-1.2, grade     whole sign-off    +69.7     0.0       +9.3      1 track on 1 edge          0        8,369
 =====================  ================  ========  ========  ========  =========================  =======  ===========
 
 The trial run fp-l1-32-trial stood on the plan's outline of 191.214 um x
@@ -91,7 +95,9 @@ base row is the whole sign-off of the first release 1.1 clone (commit e010213), 
 its ECO sign-off groups up to rtl, and the metal row the ``--only`` groups of ``metal.rst``.
 The release-1.1 rows are the three whole sign-off runs of ``make signoff`` on a clean clone of
 commit 2421143 (``release-1.1.rst``). The grade rows are the 1.0 GHz grade's attempts of
-``grade.rst``, made in the working checkout at 1.0 ns with the grade's constraints.
+``grade.rst``, made in the working checkout at 1.0 ns with the grade's constraints. The
+release-1.2 rows are the four whole sign-off runs of ``make signoff`` on a clean clone of commit
+935e3fd (``release-1.2.rst``).
 
 2 Size parameter
 ================
@@ -177,6 +183,10 @@ Each run that decided something has a record of its own:
   placement timed at 1.0 ns by path class (``grade/trial-classes.txt``),
   four attempts (scan-enable slew, pins at the released places), the
   overflow trials and the final layout. Its picture is in ``grade/``.
+* ``release-1.2.rst`` is ``make signoff`` on a clean clone of commit 935e3fd:
+  the four configurations built to GDS, the own checks and the views of each
+  passed, and all four sign-off runs SIGNOFF PASS. Excerpts are in
+  ``release-1.2/signoff-excerpts.txt``.
 
 4 Reproduction
 ==============
