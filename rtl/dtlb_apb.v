@@ -91,6 +91,7 @@ module dtlb_apb (
     reg  [9:0]  req_addr;
     reg  [31:0] req_wdata;
     reg  [1:0]  settle;
+    reg         reset_seen;
 
     // After presetn, ack_sync and busy_reset_sync can still show levels from
     // before the clk side saw the abandoned req fall. Nothing is decided for
@@ -104,11 +105,13 @@ module dtlb_apb (
             state       <= IDLE;
             req         <= 1'b0;
             settle      <= 2'b00;
+            reset_seen  <= 1'b0;
             apb_pready  <= 1'b0;
             apb_pslverr <= 1'b0;
             apb_prdata  <= 32'd0;
         end else begin
             settle      <= {settle[0], 1'b1};
+            reset_seen  <= settled & busy_reset_sync;
             apb_pready  <= 1'b0;
             apb_pslverr <= 1'b0;
 
@@ -174,6 +177,7 @@ module dtlb_apb (
         .ack                (ack),
         .ack_rdata          (ack_rdata),
         .busy_reset         (busy_reset),
+        .reset_seen         (reset_seen),
         .ctrl_ptt_enable    (ctrl_ptt_enable),
         .ctrl_pfb_enable    (ctrl_pfb_enable),
         .ctrl_dead_enable   (ctrl_dead_enable),

@@ -14,6 +14,7 @@ module dtlb_apb_regs (
     output reg         ack,
     output reg  [31:0] ack_rdata,
     output reg         busy_reset,
+    input  wire        reset_seen,
 
     // control
     output reg         ctrl_ptt_enable,
@@ -66,6 +67,7 @@ module dtlb_apb_regs (
     // ------------------------------------------------------------------------
 
     wire req_sync;
+    wire reset_seen_sync;
 
     dtlb_sync #(.WIDTH(1)) u_req_sync (
         .clk (clk),
@@ -73,9 +75,17 @@ module dtlb_apb_regs (
         .q   (req_sync)
     );
 
+    dtlb_sync #(.WIDTH(1)) u_reset_seen_sync (
+        .clk (clk),
+        .d   (reset_seen),
+        .q   (reset_seen_sync)
+    );
+
     // The pclk side holds address and data from the edge that raises req, so
     // they are stable here once req_sync is high.
-    wire start       = req_sync & ~ack & ~maint_req_valid & ~busy_reset;
+    reg  reset_owed;
+
+    wire start       = req_sync & ~ack & ~maint_req_valid & ~busy_reset & ~reset_owed;
     wire start_rd    = start & ~req_write;
     wire start_wr    = start & req_write;
 
@@ -85,23 +95,34 @@ module dtlb_apb_regs (
     // Handshake
     // ------------------------------------------------------------------------
 
-    // busy_reset stays set after reset until req is seen low, so an access
-    // that was waiting across a short reset is ended with an error
+    // busy_reset is a four-phase handshake with reset_seen. It falls only once
+    // the pclk side has seen it and withdrawn its request, so every transfer
+    // that meets rst_n ends with an error unless it was performed before.
+    // It rises again only after the pclk side has seen it low, and a reset
+    // that comes earlier is owed until then. These three flops are not reset
+    // by rst, since they must carry a reset across another one, and they
+    // settle while presetn holds reset_seen low.
+    reg  release_pending;
+
+    wire reset_asked   = rst | reset_owed;
+    wire reset_release = busy_reset & reset_seen_sync & ~req_sync & ~rst;
+    wire busy_next     = (busy_reset & ~reset_release) | (reset_asked & ~release_pending);
+
     always_ff @(posedge clk) begin
-        if (rst) begin
-            busy_reset <= 1'b1;
-        end else if (~req_sync) begin
-            busy_reset <= 1'b0;
-        end
+        busy_reset      <= busy_next;
+        reset_owed      <= reset_asked & ~busy_next;
+        release_pending <= reset_release | (release_pending & reset_seen_sync);
     end
 
-    // A MAINT write that loses its req while it waits for the engine is still
-    // issued, but gets no ack, because the next req may already be a new access.
+    // An ack raised before rst_n is kept until req falls, so a transfer
+    // performed before the reset still ends normally. A MAINT write that
+    // loses its req while it waits for the engine is still issued, but gets
+    // no ack, because the next req may already be a new access.
     reg  req_dropped;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            ack             <= 1'b0;
+            ack             <= ack & req_sync;
             maint_req_valid <= 1'b0;
             req_dropped     <= 1'b0;
         end else begin

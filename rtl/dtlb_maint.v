@@ -5,6 +5,7 @@
 module dtlb_maint (
     input  wire        clk,
     input  wire        rst,
+    input  wire        rst_ready,
 
     // maintenance port
     input  wire        inv_valid,
@@ -97,16 +98,21 @@ module dtlb_maint (
             state     <= IDLE;
             from_port <= 1'b0;
             init_done <= 1'b0;
-            inv_ready <= 1'b0;
             inv_done  <= 1'b0;
         end else begin
             state     <= next_state;
             init_done <= init_level;
-            inv_ready <= init_level & (next_state == IDLE);
             inv_done  <= from_port & ((state == SINGLE) | (state == COMMIT));
             if (accept)
                 from_port <= port_accept;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_ready)
+            inv_ready <= 1'b0;
+        else
+            inv_ready <= init_level & (next_state == IDLE);
     end
 
     // ------------------------------------------------------------------------

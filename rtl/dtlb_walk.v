@@ -5,6 +5,7 @@
 module dtlb_walk (
     input  wire         clk,
     input  wire         rst,
+    input  wire         rst_ready,
     input  wire         scan_en,
     input  wire         mp_init_done,
     input  wire         mp_hold,
@@ -166,25 +167,32 @@ module dtlb_walk (
         .gated_clk   (line_gated_clk)
     );
 
+    // usable leaf check
+    reg  [7:0]  rsp_usable;
+
+    always_comb begin
+        for (integer j = 0; j < 8; j = j + 1) begin
+            rsp_usable[j] = walk_rsp_line[64*j]
+                && (walk_rsp_line[64*j+1] || walk_rsp_line[64*j+3])
+                && !(walk_rsp_line[64*j+2] && !walk_rsp_line[64*j+1])
+                && (walk_rsp_line[64*j+46 +: 18] == 18'd0)
+                && !(walk_rsp_size && (walk_rsp_line[64*j+10 +: 9] != 9'd0));
+        end
+    end
+
     // keep PPN and the low attribute byte of each PTE
+    reg  [7:0]  usable;
 
     always_ff @(posedge line_gated_clk) begin
         for (integer j = 0; j < 8; j = j + 1) begin
             line_pte[j] <= {walk_rsp_line[64*j+10 +: 36], walk_rsp_line[64*j +: 8]};
         end
+        usable     <= rsp_usable;
         line_vpn   <= walk_rsp_vpn;
         line_asid  <= walk_rsp_asid;
         line_index <= walk_rsp_index;
         line_size  <= walk_rsp_size;
         line_fault <= walk_rsp_fault;
-    end
-
-    reg  [7:0]  usable;
-
-    always_comb begin
-        for (integer j = 0; j < 8; j = j + 1) begin
-            usable[j] = line_pte[j][0] && (line_pte[j][1] || line_pte[j][3]);
-        end
     end
 
     wire [43:0] own_pte   = line_pte[line_index];
@@ -284,6 +292,13 @@ module dtlb_walk (
     end
 
     always_ff @(posedge clk) begin
+        if (rst_ready)
+            walk_rsp_ready <= 1'b0;
+        else
+            walk_rsp_ready <= mp_init_done && (next_state == LINE_FREE);
+    end
+
+    always_ff @(posedge clk) begin
         if (rst) begin
             head           <= 3'd0;
             sent           <= 3'd0;
@@ -294,7 +309,6 @@ module dtlb_walk (
             fill_pending   <= 1'b0;
             fill_busy      <= 1'b0;
             offer_mask     <= 8'd0;
-            walk_rsp_ready <= 1'b0;
         end else begin
             if (push) begin
                 tail <= tail + 3'd1;
@@ -307,7 +321,6 @@ module dtlb_walk (
             end
 
             line_state     <= next_state;
-            walk_rsp_ready <= mp_init_done && (next_state == LINE_FREE);
 
             if (check_done && !own_drop && !own_fault) begin
                 line_entry   <= slot_entry[head[1:0]];

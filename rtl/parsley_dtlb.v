@@ -243,17 +243,24 @@ module parsley_dtlb #(
     // Resets and lookup readiness
     // ------------------------------------------------------------------------
 
-    wire rst;
+    wire rst_ready;
+    reg  rst;
     reg  lookup_ready;
 
     dtlb_reset_sync u_rst_sync (
         .clk      (clk),
         .rst_in_n (rst_n),
-        .rst      (rst)
+        .rst      (rst_ready)
     );
 
+    // The readies fall one edge before the logic takes the reset, so that no
+    // transfer is accepted at the edge that resets the logic behind it.
     always @(posedge clk) begin
-        if (rst)
+        rst <= rst_ready;
+    end
+
+    always @(posedge clk) begin
+        if (rst_ready)
             lookup_ready <= 1'b0;
         else
             lookup_ready <= mp_init_done;
@@ -272,6 +279,7 @@ module parsley_dtlb #(
     dtlb_maint u_maint (
         .clk             (clk),
         .rst             (rst),
+        .rst_ready       (rst_ready),
         .inv_valid       (inv_valid),
         .inv_ready       (inv_ready),
         .inv_op          (inv_op),
@@ -674,6 +682,7 @@ module parsley_dtlb #(
     dtlb_walk u_walk (
         .clk             (clk),
         .rst             (rst),
+        .rst_ready       (rst_ready),
         .scan_en         (scan_en),
         .mp_init_done    (mp_init_done),
         .mp_hold         (mp_hold),

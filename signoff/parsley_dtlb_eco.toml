@@ -94,47 +94,11 @@ reason = "registers are 32-bit words, so the byte offset of the address is ignor
 
 [[allow]]
 what   = "unread_input"
-names  = ["walk_rsp_line[8]", "walk_rsp_line[9]", "walk_rsp_line[46]", "walk_rsp_line[47]",
-          "walk_rsp_line[48]", "walk_rsp_line[49]", "walk_rsp_line[50]", "walk_rsp_line[51]",
-          "walk_rsp_line[52]", "walk_rsp_line[53]", "walk_rsp_line[54]", "walk_rsp_line[55]",
-          "walk_rsp_line[56]", "walk_rsp_line[57]", "walk_rsp_line[58]", "walk_rsp_line[59]",
-          "walk_rsp_line[60]", "walk_rsp_line[61]", "walk_rsp_line[62]", "walk_rsp_line[63]",
-          "walk_rsp_line[72]", "walk_rsp_line[73]", "walk_rsp_line[110]", "walk_rsp_line[111]",
-          "walk_rsp_line[112]", "walk_rsp_line[113]", "walk_rsp_line[114]", "walk_rsp_line[115]",
-          "walk_rsp_line[116]", "walk_rsp_line[117]", "walk_rsp_line[118]", "walk_rsp_line[119]",
-          "walk_rsp_line[120]", "walk_rsp_line[121]", "walk_rsp_line[122]", "walk_rsp_line[123]",
-          "walk_rsp_line[124]", "walk_rsp_line[125]", "walk_rsp_line[126]", "walk_rsp_line[127]",
-          "walk_rsp_line[136]", "walk_rsp_line[137]", "walk_rsp_line[174]", "walk_rsp_line[175]",
-          "walk_rsp_line[176]", "walk_rsp_line[177]", "walk_rsp_line[178]", "walk_rsp_line[179]",
-          "walk_rsp_line[180]", "walk_rsp_line[181]", "walk_rsp_line[182]", "walk_rsp_line[183]",
-          "walk_rsp_line[184]", "walk_rsp_line[185]", "walk_rsp_line[186]", "walk_rsp_line[187]",
-          "walk_rsp_line[188]", "walk_rsp_line[189]", "walk_rsp_line[190]", "walk_rsp_line[191]",
-          "walk_rsp_line[200]", "walk_rsp_line[201]", "walk_rsp_line[238]", "walk_rsp_line[239]",
-          "walk_rsp_line[240]", "walk_rsp_line[241]", "walk_rsp_line[242]", "walk_rsp_line[243]",
-          "walk_rsp_line[244]", "walk_rsp_line[245]", "walk_rsp_line[246]", "walk_rsp_line[247]",
-          "walk_rsp_line[248]", "walk_rsp_line[249]", "walk_rsp_line[250]", "walk_rsp_line[251]",
-          "walk_rsp_line[252]", "walk_rsp_line[253]", "walk_rsp_line[254]", "walk_rsp_line[255]",
-          "walk_rsp_line[264]", "walk_rsp_line[265]", "walk_rsp_line[302]", "walk_rsp_line[303]",
-          "walk_rsp_line[304]", "walk_rsp_line[305]", "walk_rsp_line[306]", "walk_rsp_line[307]",
-          "walk_rsp_line[308]", "walk_rsp_line[309]", "walk_rsp_line[310]", "walk_rsp_line[311]",
-          "walk_rsp_line[312]", "walk_rsp_line[313]", "walk_rsp_line[314]", "walk_rsp_line[315]",
-          "walk_rsp_line[316]", "walk_rsp_line[317]", "walk_rsp_line[318]", "walk_rsp_line[319]",
-          "walk_rsp_line[328]", "walk_rsp_line[329]", "walk_rsp_line[366]", "walk_rsp_line[367]",
-          "walk_rsp_line[368]", "walk_rsp_line[369]", "walk_rsp_line[370]", "walk_rsp_line[371]",
-          "walk_rsp_line[372]", "walk_rsp_line[373]", "walk_rsp_line[374]", "walk_rsp_line[375]",
-          "walk_rsp_line[376]", "walk_rsp_line[377]", "walk_rsp_line[378]", "walk_rsp_line[379]",
-          "walk_rsp_line[380]", "walk_rsp_line[381]", "walk_rsp_line[382]", "walk_rsp_line[383]",
-          "walk_rsp_line[392]", "walk_rsp_line[393]", "walk_rsp_line[430]", "walk_rsp_line[431]",
-          "walk_rsp_line[432]", "walk_rsp_line[433]", "walk_rsp_line[434]", "walk_rsp_line[435]",
-          "walk_rsp_line[436]", "walk_rsp_line[437]", "walk_rsp_line[438]", "walk_rsp_line[439]",
-          "walk_rsp_line[440]", "walk_rsp_line[441]", "walk_rsp_line[442]", "walk_rsp_line[443]",
-          "walk_rsp_line[444]", "walk_rsp_line[445]", "walk_rsp_line[446]", "walk_rsp_line[447]",
-          "walk_rsp_line[456]", "walk_rsp_line[457]", "walk_rsp_line[494]", "walk_rsp_line[495]",
-          "walk_rsp_line[496]", "walk_rsp_line[497]", "walk_rsp_line[498]", "walk_rsp_line[499]",
-          "walk_rsp_line[500]", "walk_rsp_line[501]", "walk_rsp_line[502]", "walk_rsp_line[503]",
-          "walk_rsp_line[504]", "walk_rsp_line[505]", "walk_rsp_line[506]", "walk_rsp_line[507]",
-          "walk_rsp_line[508]", "walk_rsp_line[509]", "walk_rsp_line[510]", "walk_rsp_line[511]"]
-reason = "PTE bits 9:8 (reserved for software) and 63:46 (reserved, PBMT, N and the PPN bits above the block's 36) of the eight PTEs of a walk line carry nothing that a translation of the block uses"
+names  = ["walk_rsp_line[8]", "walk_rsp_line[9]", "walk_rsp_line[72]", "walk_rsp_line[73]",
+          "walk_rsp_line[136]", "walk_rsp_line[137]", "walk_rsp_line[200]", "walk_rsp_line[201]",
+          "walk_rsp_line[264]", "walk_rsp_line[265]", "walk_rsp_line[328]", "walk_rsp_line[329]",
+          "walk_rsp_line[392]", "walk_rsp_line[393]", "walk_rsp_line[456]", "walk_rsp_line[457]"]
+reason = "PTE bits 9:8 of the eight PTEs of a walk line are reserved for software"
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -144,7 +108,7 @@ reason = "PTE bits 9:8 (reserved for software) and 63:46 (reserved, PBMT, N and 
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_rst_sync.u_sync.stage1"]
-reason = "the core reset is asynchronous to clk and is synchronized by two flops into a synchronous reset"
+reason = "the core reset is asynchronous to clk and is synchronized by two flops, which clear the port readies, and a third flop gives the logic its synchronous reset one edge later"
 
 [[crossing]]
 scheme = "reset"
@@ -154,8 +118,8 @@ reason = "the APB reset is asynchronous to pclk and is synchronized by two flops
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.req", "u_apb.u_regs.ack", "u_apb.u_regs.busy_reset"]
-reason = "the four-phase request and acknowledge and the exported clk reset state, each a level that rests at 0, through two flops"
+from   = ["u_apb.req", "u_apb.u_regs.ack", "u_apb.u_regs.busy_reset", "u_apb.reset_seen"]
+reason = "the four-phase request and acknowledge, and the four-phase exchange of the clk reset state and its sight on pclk, each a level that rests at 0, through two flops"
 
 [[crossing]]
 scheme = "qualified"
