@@ -171,8 +171,9 @@ port budgets of section 5, which count from the mean arrival at the block's regi
 
 Each domain has its own reset, as listed in the following table. Both are active low and
 asynchronous at the port, and each is synchronized inside by two flops into a synchronous reset,
-because no ASAP7 scan flop has an asynchronous reset. The clock of a domain must run while its
-reset is asserted.
+because no ASAP7 scan flop has an asynchronous reset. The clk domain's logic takes its reset from a
+third flop, one edge after the two flops have cleared the port readies. The clock of a domain must
+run while its reset is asserted.
 
 =======  =======  ================================================================================
 Reset    Clock    Resets
@@ -187,13 +188,16 @@ alone is stated in the interface document, section 9. At power-up the following 
 that the reset check runs (scripts/README.rst, section 2).
 
 1. Start clk and pclk.
-2. Assert rst_n and presetn together and hold them for six pclk periods.
+2. Assert rst_n and presetn together and hold them for six pclk periods. The APB reset handshake
+   holds flops without a reset, which settle while presetn is asserted, so both resets are needed
+   at power-up.
 3. Release both.
 4. Wait for ls0_req_ready and ls1_req_ready, which rise once the L2 initialization has written
    every set, about 260 clk cycles after the release (259 in the check).
 
 walk_rsp_ready and inv_ready also stay low until step 4. APB transfers end with apb_pslverr while
-rst_n is asserted and until the clk domain has seen the APB handshake at rest after it. After
+rst_n is asserted and until the APB slave has seen the clk domain's reset state and the clk domain
+has seen that. After
 every rst_n the block sends no walk request until it has sampled walk_idle at 1, so the walker must
 drive walk_idle from its own reset on.
 

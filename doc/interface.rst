@@ -130,8 +130,17 @@ A, D       6, 7   accessed, dirty
 PPN        45:10  physical page number
 =========  =====  ===========================================
 
-A PTE is a usable leaf when V is 1 and R or X is 1. A response whose requested PTE is not a usable
-leaf is treated as a fault, even with walk_rsp_fault at 0. lsN_rsp_attr returns PTE[7:0] of the
+A PTE is a usable leaf when all of the following hold, as Sv48 requires with Svnapot and Svpbmt not
+implemented.
+
+- V is 1, and R or X is 1.
+- W is 0 or R is 1.
+- Bits 63:54 are 0.
+- Bits 53:46, which are PPN[43:36], are 0, because the block's physical page number has 36 bits.
+- For a 2 MB leaf, PPN[8:0] is 0.
+
+A response whose requested PTE is not a usable leaf is treated as a fault, even with walk_rsp_fault
+at 0. Bits 9:8 are reserved for software and are ignored. lsN_rsp_attr returns PTE[7:0] of the
 translation as the walker delivered it. The block stores with every translation the bit
 dok = D | ~W, which says that a store needs no dirty-state update. The base revision stores dok
 and never uses it, and the ECO revision uses it for the dirty-state update (section 12). The walker
@@ -357,10 +366,13 @@ The APB slave follows the AMBA APB protocol with wait states. apb_pready is 0 in
 rises in the access phase when the transfer ends. A transfer crosses into the clk domain through a
 four-phase handshake and takes about five pclk cycles. The handshake needs at least three clk
 edges in every pclk period, which holds with ample margin at 1.176 ns against 10 ns. A write that has reached the clk domain takes
-effect. A transfer ends with apb_pslverr at 1 while the clk domain is in reset or has not yet seen
-the handshake at rest since its reset, and such a write has no effect. A transfer that was already
-waiting when rst_n was asserted always ends, however short the reset was. It ends with apb_pslverr,
-unless the clk domain had performed it before the reset, in which case it ends normally.
+effect. The clk domain's reset state crosses to pclk in a handshake of its own. It is held after
+every rst_n until the slave has seen it and the clk domain has seen that, so a short rst_n still
+reaches the slave. A transfer ends with apb_pslverr at 1 while the clk domain is in reset or holds
+that state, and such a write has no effect. A transfer that was already waiting when rst_n was
+asserted always ends, however short the reset was. It ends with apb_pslverr, unless the clk domain
+had performed it before the reset, in which case it ends normally and a read returns the value from
+before the reset.
 
 9 Resets
 ========
@@ -370,17 +382,20 @@ unless the clk domain had performed it before the reset, in which case it ends n
 
 rst_n resets the clk domain, which contains all translation state and the registers. It is the reset
 of the core that holds the load/store unit, the walker and the maintenance source, so transactions
-open on the east, west and south ports are dropped with it. lsN_req_ready, walk_rsp_ready and
-inv_ready are 0 while the synchronized reset is active and until the L2 initialization has written
-every set (about 260 cycles after the reset ends). The first lookup in the first cycle in which
+open on the east, west and south ports are dropped with it. rst_n passes two synchronizer flops,
+whose output clears lsN_req_ready, walk_rsp_ready and inv_ready at the next edge, and a third flop,
+whose output resets the logic one edge later. The readies are therefore 0 in every cycle in which
+the logic's synchronized reset is active, so no transfer is accepted at an edge that resets the
+logic behind it. They stay 0 until the L2 initialization has written every set (about 260 cycles
+after the reset ends). The first lookup in the first cycle in which
 lsN_req_ready is 1 is answered. Register values return to their reset values. While rst_n is active
 the APB slave answers every transfer with apb_pslverr.
 
 The walker shares rst_n, but it may still answer walks that were open when rst_n was asserted, for
 longer than the L2 initialization takes. After the reset the block sends no walk request until it
 has sampled walk_idle at 1, and it drops every walker response that it accepts before then, with no
-installation and no notice. walk_idle counts in every cycle that ends at the third or a later rising
-edge of clk after rst_n rises (the fourth when rst_n rises close to an edge). Misses are queued as
+installation and no notice. walk_idle counts in every cycle that ends at the fourth or a later rising
+edge of clk after rst_n rises (the fifth when rst_n rises close to an edge). Misses are queued as
 usual in this time and wait for their walks. A walk that waits has its request valid two cycles
 after the first such cycle in which walk_idle is 1. Every response after that answers a request made
 after the reset.

@@ -287,19 +287,25 @@ request and acknowledge handshake whose lines rest at 0 and pass through two-flo
 the held address and data are qualified by them. After its own reset, each side ignores the other's
 line until it has seen it at 0, so a reset of one side never makes a request or an acknowledge.
 
-The clk side exports its reset state to the pclk domain through a synchronizer. The exported state
-stays set after the reset until the clk side has seen the request line at 0. While it is set, the APB
-slave ends every transfer with apb_pslverr and raises no request, and a transfer that was waiting is
-ended with an error and its request withdrawn. A reset of five clk cycles can fall between two pclk
-edges, so without the extension the waiting transfer would never end. The held address, data and
+The clk side exports its reset state to the pclk domain through a synchronizer, in a second
+four-phase handshake whose answer is the pclk side's sight of it. The exported state stays set after
+the reset until the answer has come back and the request line is at 0, and it is set again only once
+the answer has fallen. A reset that comes before then is held over, and the clk side performs no
+transfer meanwhile. While the state is seen on pclk, the APB slave ends every transfer with
+apb_pslverr and raises no request, and a transfer that was waiting is ended with an error and its
+request withdrawn. A reset of a few clk cycles can fall between two pclk edges, so both sides must
+agree that it happened before either performs the waiting transfer. The acknowledge and the read data
+of a transfer performed before the reset have no reset, so that it still ends normally. The
+handshake's own three clk flops have no reset either and settle while presetn is asserted. The held address, data and
 write flops of the pclk side have no reset, so that a presetn while the clk side samples them leaves
 stable values. The handshake needs at least three clk edges in every pclk period.
 
 6.3 Resets
 ----------
 
-Each domain has its own reset, synchronized inside by two flops. Every flop has a synchronous reset
-or none, because no ASAP7 scan flop has an asynchronous one. rst_n is the reset of the core that
+Each domain has its own reset, synchronized inside by two flops. In the clk domain these clear the
+port readies, and a third flop gives the logic its reset one edge later. Every flop has a synchronous
+reset or none, because no ASAP7 scan flop has an asynchronous one. rst_n is the reset of the core that
 contains the load/store unit, the walker and the maintenance source, so transactions open on the
 east, west and south ports are discarded with it. No port accepts a transfer while the logic behind
 it is in reset. The effect of each reset alone is stated in the interface document, section 9.

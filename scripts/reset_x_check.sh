@@ -74,7 +74,7 @@ status=$?
 
 result=$(grep -m1 '^RESULT ' "$log")
 if [ $status -ne 0 ] || [ "${result#RESULT }" = "$result" ]; then
-    grep -E '^(UNKNOWN|NOT READY)' "$log" | head -20
+    grep -E '^(UNKNOWN|NOT READY|APB READ)' "$log" | head -20
     [ -n "$result" ] || tail -5 "$log"
     fail "${result:-no result, simulator exit $status} (log $log)"
 fi
@@ -84,6 +84,6 @@ case $result in
         echo "reset_x_check: PASS $target at $period ns: ${result#RESULT PASS }"
         exit 0 ;;
     *)
-        grep -E '^(UNKNOWN|NOT READY)' "$log" | head -20
+        grep -E '^(UNKNOWN|NOT READY|APB READ)' "$log" | head -20
         fail "${result#RESULT } (log $log)" ;;
 esac

@@ -9,11 +9,12 @@ module reset_x_tb;
 
     localparam real PCLK_PERIOD  = 10.0;
     localparam int  RESET_PCLKS  = 6;
-    localparam int  SYNC_CLKS    = 5;       // two synchronizer flops, the reset register, margin
+    localparam int  SYNC_CLKS    = 6;       // two synchronizer flops, the reset stage, the output register, margin
     localparam int  SYNC_PCLKS   = 5;
     localparam int  INIT_CLKS    = 300;
     localparam int  READY_LIMIT  = 400;
     localparam int  SETTLE_CLKS  = 20;
+    localparam int  APB_LIMIT    = 20;
 
     // ------------------------------------------------------------------------
     // Clocks
@@ -45,6 +46,9 @@ module reset_x_tb;
 
     logic rst_n   = 1'b0;
     logic presetn = 1'b0;
+
+    logic apb_psel    = 1'b0;
+    logic apb_penable = 1'b0;
 
     wire         ls0_req_ready;
     wire         ls0_rsp_valid;
@@ -127,8 +131,8 @@ module reset_x_tb;
         .inv_asid        (16'd0),
         .inv_vpn         (36'd0),
         .inv_done        (inv_done),
-        .apb_psel        (1'b0),
-        .apb_penable     (1'b0),
+        .apb_psel        (apb_psel),
+        .apb_penable     (apb_penable),
         .apb_pwrite      (1'b0),
         .apb_paddr       (12'd0),
         .apb_pwdata      (32'd0),
@@ -198,6 +202,8 @@ module reset_x_tb;
 
     int ready_cycle;
     int cycles_since_release = -1;
+    int apb_cycles;
+    bit apb_error;
 
     always @(posedge clk) begin
         if (cycles_since_release >= 0)
@@ -254,6 +260,25 @@ module reset_x_tb;
         repeat (SETTLE_CLKS) @(posedge clk);
         @(negedge clk);
 
+        // The APB reset handshake holds flops without a reset, so one read
+        // must end without an error once both resets are over.
+        phase = "apb read";
+        @(posedge pclk);
+        apb_psel = 1'b1;
+        @(posedge pclk);
+        apb_penable = 1'b1;
+        apb_cycles  = 0;
+        do begin
+            @(posedge pclk);
+            apb_cycles++;
+        end while (apb_pready !== 1'b1 && apb_cycles < APB_LIMIT);
+        apb_error   = apb_pready !== 1'b1 || apb_pslverr !== 1'b0;
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        if (apb_error)
+            $display("APB READ pready %b pslverr %b after %0d pclk cycles", apb_pready, apb_pslverr, apb_cycles);
+        @(negedge clk);
+
         if (ready_cycle < 0)
             $display("NOT READY ls0_req_ready %b ls1_req_ready %b after %0d cycles",
                      ls0_req_ready, ls1_req_ready, READY_LIMIT);
@@ -262,11 +287,11 @@ module reset_x_tb;
             ready_cycle = -1;
         end
 
-        if (unknowns == 0 && ready_cycle >= 0) begin
+        if (unknowns == 0 && ready_cycle >= 0 && !apb_error) begin
             $display("RESULT PASS unknowns 0 ready_cycle %0d clk_period_ns %.3f", ready_cycle, clk_period);
         end else begin
             $display("RESULT FAIL unknowns %0d ready_cycle %0d clk_period_ns %.3f", unknowns, ready_cycle, clk_period);
-            $error("control outputs unknown or lookups never ready");
+            $error("control outputs unknown, lookups never ready or the APB read failed");
         end
         $finish;
     end
