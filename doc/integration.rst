@@ -179,7 +179,8 @@ run while its reset is asserted.
 Reset    Clock    Resets
 =======  =======  ================================================================================
 rst_n    clk      all translation state and the registers, with the core that holds the load/store
-                  unit, the walker and the maintenance source
+                  unit, the walker and the maintenance source, and must be held low across at least
+                  two rising clk edges
 presetn  pclk     the APB slave only, and must be held low across at least two rising pclk edges
 =======  =======  ================================================================================
 

@@ -196,12 +196,14 @@ that no later completed invalidation covers. A miss is always a correct answer, 
 state when the block guarantees a hit.
 
 * A lookup of a page whose fill notice (without fault) was sent hits, if it is presented after the
-  notice, no invalidation covering the page completed in between, and the L1 has held no more than
-  L1_ENTRIES (24) different pages since the last invalidate-all or reset, so that nothing was evicted.
+  notice, no invalidation was accepted between the miss that opened its entry and the notice, no
+  invalidation covering the page completed between the notice and the lookup, and the L1 has held
+  no more than L1_ENTRIES (24) different pages since the last invalidate-all or reset, so that
+  nothing was evicted.
 * A lookup whose base and effective address repeat those of an earlier lookup of the same pipe that
   hit, presented at least four cycles later, hits in the PTT, unless a context switch, an
-  invalidation or an L1 replacement of that page came in between, or another base with the same PTT
-  index (base[17:12] xor base[11:6]) was refilled into the same pipe in between. A lookup never
+  invalidation or an L1 replacement of that page came in between, or that PTT index
+  (base[17:12] xor base[11:6]) was refilled in the same pipe in between, by any base. A lookup never
   refills the PTT when it had no base, when it was forced to miss because an older lookup of the same
   pipe wrote its PTT index at the edge that read it, or when ptt_enable is 0. In the metal revision
   a store with ptt_store_bypass at 1 neither hits in the PTT nor refills it (section 13), so there
@@ -214,8 +216,10 @@ state when the block guarantees a hit.
 
 A miss that matches no miss-queue entry (same VPN and ASID) and no miss of the same cycle needs a
 new entry. It is answered with replay when none of the eight entries is free after the entries taken
-in the same cycle, where pipe 0 is served before pipe 1. Two free entries are enough for any cycle,
-so no miss is replayed while two or more entries are free.
+in the same cycle, where pipe 0 is served before pipe 1. An entry whose notice is sent in the
+response cycle counts as taken for this. A miss that matches a replayed miss of the same cycle is
+replayed too. Two free entries are enough for any cycle, so no miss is replayed while two or more
+entries are free, counted in the same way.
 
 5 Fill notices
 ==============
@@ -233,16 +237,17 @@ notices. The load/store unit must match both the VPN and the ASID of a notice be
 faults a waiting access. A notice of the old ASID can arrive after a context switch, while an access
 of the same page waits under the new ASID, in which the page may be mapped.
 
-ls_fill_fault is 1 when the walk faulted. Nothing is installed then, and every miss that merged into
-that entry replays into a new walk.
+ls_fill_fault is 1 when the walk faulted (section 6 gives the exceptions). Nothing is installed
+then, and every miss that merged into that entry replays into a new walk.
 
 6 Walker
 ========
 
 The block sends at most one walk per miss-queue entry and has at most four walks open. Walks are
 requested in the order that section 11.3 gives. A request stays valid with constant fields until
-walk_req_ready is 1. walk_req_store is 1 when a store has merged into the entry before the request
-was sent.
+walk_req_ready is 1. walk_req_valid is 0 in the cycle after every accepted request, so at most one
+request is sent in two cycles. walk_req_store is 1 when a store opened the entry or merged into it
+in a response cycle at least two cycles before the first cycle of walk_req_valid.
 
 The walker drives walk_idle to 1 in every cycle in which it has no walk open and no response
 waiting, so walk_rsp_valid is 0 whenever walk_idle is 1. The block reads walk_idle only to end the
@@ -254,7 +259,8 @@ and served. Otherwise the response is accepted and dropped, and no request is cl
 is 1 while the line register is free and the block is out of reset and initialized. A response that
 arrives after an invalidation was accepted and before its commit, a line that was accepted earlier
 but not yet installed when the invalidation was accepted, and a response that belongs to an entry
-marked by an invalidation install nothing, and their entries still send their notices.
+marked by an invalidation install nothing, and their entries still send their notices, with
+ls_fill_fault at 0 even when the walk faulted.
 
 7 Maintenance
 =============
@@ -278,7 +284,8 @@ inv_op   Operation               Entries removed
 =======  ======================  ==============================================================
 
 A translation of inv_vpn is one that a lookup of inv_vpn would match (section 4.2), so a 2 MB
-translation is removed by any VPN inside it.
+translation is removed by any VPN inside it. Operations 5 to 7 end with inv_done two cycles after
+acceptance, as a context switch does (section 7.3).
 
 7.2 Outcome of an invalidation
 ------------------------------
@@ -293,11 +300,12 @@ Every miss-queue entry that had started its L2 lookup when the operation commits
 and sends its notice as usual, so the replay of that access misses again and is served afresh.
 
 Invalidation by VA probes one L2 set, unless the L2 may hold a 2 MB translation, in which case every
-set is searched (about 512 cycles), because a 2 MB translation is kept in the set of the 4 KB page
-that missed. The block keeps a flag that is set by every 2 MB fill of the L2 and cleared only at the
-end of an invalidate-all, or of a full search after which no 2 MB translation is left in the L2
-(those that the search itself removed do not count), with no 2 MB fill during it. The flag is
-readable in STATUS.
+set is searched (three cycles a set, about 770 cycles), because a 2 MB translation is kept in the
+set of the 4 KB page that missed. The block keeps a flag that is set by every 2 MB fill of the L2
+and cleared only at the end of an invalidate-all, or of a full search (invalidate by ASID, or
+invalidate by VA with or without ASID while the flag is set) after which no 2 MB translation is left
+in the L2 (those that the search itself removed do not count), with no 2 MB fill during it. The flag
+is readable in STATUS.
 
 7.3 Context switch
 ------------------
@@ -317,8 +325,8 @@ be answered with the old ASID's translation, but never installs it in the PTT af
 
 A write of the MAINT register issues the same operations through the same engine, with the operands
 in MAINT_ASID and MAINT_VPN_LO/HI. The ``inv_`` port takes precedence when both wait. The APB write ends
-when the engine has accepted the operation. inv_done is not pulsed for an APB operation.
-STATUS.maint_busy is 1 until it completes.
+when the engine has accepted the operation. inv_done is not pulsed for an APB operation, and its end
+is seen in STATUS.maint_busy. inv_ready is 0 while an APB operation runs.
 
 8 Registers
 ===========
@@ -326,8 +334,8 @@ STATUS.maint_busy is 1 until it completes.
 8.1 Register map
 ----------------
 
-The registers are 32 bits wide and sit in the clk domain. An unmapped address reads as zero, ignores
-writes and gives no error. The map is given in the following table.
+The registers are 32 bits wide and sit in the clk domain. apb_paddr[1:0] are ignored. An unmapped
+address reads as zero, ignores writes and gives no error. The map is given in the following table.
 
 =======  ==============  ======  =============================================================
 Offset   Name            Access  Contents
@@ -338,8 +346,9 @@ Offset   Name            Access  Contents
                                  ECO and metal revisions (section 12), bit 4
                                  ptt_store_bypass (0) in the metal revision (section 13); a
                                  reserved bit reads 0 and ignores writes
-0x008    STATUS          RO      bit 0 maint_busy, bit 1 init_done, bit 2 two_mb_flag,
-                                 bits 31:16 current ASID
+0x008    STATUS          RO      bit 0 maint_busy (1 while the engine runs an operation from
+                                 either source), bit 1 init_done, bit 2 two_mb_flag, bits 31:16
+                                 current ASID
 0x00C    MAINT           RW      bits 2:0 op; a write issues the operation; reads the last op
 0x010    MAINT_ASID      RW      bits 15:0
 0x014    MAINT_VPN_LO    RW      VPN[31:0]
@@ -349,12 +358,13 @@ Offset   Name            Access  Contents
 0x028    CNT_MISS        RO      responses with hit 0, replays included
 0x02C    CNT_REPLAY      RO      responses with replay 1
 0x030    CNT_WALK        RO      walk requests sent
-0x034    CNT_PFB_HIT     RO      misses served by the prefetch buffer
+0x034    CNT_PFB_HIT     RO      miss-queue entries served by the prefetch buffer
 0x038    CNT_TRAIN_DROP  RO      reuse-counter updates dropped because the training queue was full
 =======  ==============  ======  =============================================================
 
-A write to any address from 0x020 to 0x038 clears all seven counters. Counts lag their events by
-two cycles. The counters wrap at 2^32.
+Registers and fields without a stated reset value reset to 0, and so does the current ASID. A write
+to any address from 0x020 to 0x038 clears all seven counters. Counts lag their events by two
+cycles. The counters wrap at 2^32.
 With ptt_enable at 0 no lookup hits the PTT and no entry is refilled. With pfb_enable at 0 no
 neighbour is admitted to the prefetch buffer. With dead_predict_enable at 0 the L2 victim is the LRU
 way of the set among the valid ways.
@@ -380,16 +390,16 @@ before the reset.
 9.1 rst_n alone
 ---------------
 
-rst_n resets the clk domain, which contains all translation state and the registers. It is the reset
-of the core that holds the load/store unit, the walker and the maintenance source, so transactions
-open on the east, west and south ports are dropped with it. rst_n passes two synchronizer flops,
-whose output clears lsN_req_ready, walk_rsp_ready and inv_ready at the next edge, and a third flop,
-whose output resets the logic one edge later. The readies are therefore 0 in every cycle in which
-the logic's synchronized reset is active, so no transfer is accepted at an edge that resets the
-logic behind it. They stay 0 until the L2 initialization has written every set (about 260 cycles
-after the reset ends). The first lookup in the first cycle in which
-lsN_req_ready is 1 is answered. Register values return to their reset values. While rst_n is active
-the APB slave answers every transfer with apb_pslverr.
+rst_n resets the clk domain, which contains all translation state and the registers. It must be held
+low across at least two rising edges of clk. It is the reset of the core that holds the load/store
+unit, the walker and the maintenance source, so transactions open on the east, west and south ports
+are dropped with it. rst_n passes two synchronizer flops, whose output clears lsN_req_ready,
+walk_rsp_ready and inv_ready at the next edge, and a third flop, whose output resets the logic one
+edge later. The readies are therefore 0 in every cycle in which the logic's synchronized reset is
+active, so no transfer is accepted at an edge that resets the logic behind it. They stay 0 until the
+L2 initialization has written every set (about 260 cycles after the reset ends). The first lookup in
+the first cycle in which lsN_req_ready is 1 is answered. Register values return to their reset
+values. While rst_n is active the APB slave answers every transfer with apb_pslverr.
 
 The walker shares rst_n, but it may still answer walks that were open when rst_n was asserted, for
 longer than the L2 initialization takes. After the reset the block sends no walk request until it
@@ -462,15 +472,15 @@ size and distance.
 
 A miss that the L2 does not hold and the buffer does hit is installed in the L2 and the L1 from the
 buffer, and the entry is marked used and kept. A miss that both the L2 and the buffer hold is served
-by the L2 and the buffer entry is freed. A miss that neither holds searches the sampler, and a sampler
-hit frees that sampler entry. A buffer hit (by an L2 miss) or a sampler hit increments the counter of
-that entry's distance, up to 15. Admitting a neighbour over an entry that is valid and was never used
-decrements the counter of the evicted entry's distance, down to 0. The buffer and the sampler are
-matched like the L1 (section 4.2), except that the sampler ignores the G bit. Where the buffer or the
-sampler holds two copies of one page, the lowest-numbered entry is the one that is hit. Every
-invalidation removes the entries it covers from both at its commit, and the sampler's entries are
-taken as not global for this. A faulted walk, and a walk that an invalidation marked, offer no
-neighbours.
+by the L2 and the buffer entry is freed. A miss that the buffer does not hold searches the sampler,
+whether the L2 holds it or not, and a sampler hit frees that sampler entry. A buffer hit (by an L2
+miss) or a sampler hit increments the counter of that entry's distance, up to 15. Admitting a
+neighbour over an entry that is valid and was never used decrements the counter of the evicted
+entry's distance, down to 0. The buffer and the sampler are matched like the L1 (section 4.2),
+except that the sampler ignores the G bit. Where the buffer or the sampler holds two copies of one
+page, the lowest-numbered entry is the one that is hit. Every invalidation removes the entries it
+covers from both at its commit, and the sampler's entries are taken as not global for this. A
+faulted walk, and a walk that an invalidation marked, offer no neighbours.
 
 11.2 L2 replacement
 -------------------
@@ -543,7 +553,10 @@ the cycle in which its notice is sent.
 An entry waits for an L2 lookup from the cycle after its response cycle, and again after each of its
 lookups that is repeated (section 11.2). An entry whose lookup was repeated because four misses were
 waiting to be installed, with no invalidation in progress, can take a lookup again only after one of
-them has been installed or has ended without an installation.
+them has been installed or has ended without an installation. Such entries take lookups in the order
+below only until the first of these lookups that gets a walk or a buffer fill reaches its tag
+compare, two cycles later, and the others wait for the next installation. When none of them hits the
+L2, at most three of them are therefore looked up for one installation.
 
 The L2 makes at most one lookup a cycle. It makes none while an invalidation (operations 0 to 3) is
 in progress, from the cycle after its acceptance up to its commit, which for an ``inv_`` port
@@ -571,9 +584,10 @@ in the order 3, 4, 5, 0, 1 and 2. The first four get walks. The lookups of entri
 repeated, because four misses now wait to be installed, and P is then 2, so entry 1 is served before
 entry 2 when installations free places. If none of the six pages is held by the L2 or the prefetch
 buffer and the walker takes no request until all six entries have had a lookup, the walk requests
-follow the entries in the order 3, 4, 5, 0, 1 and 2. With four misses held instead of six, in
-entries 0 to 3, the order is 3, 0, 1 and 2. If an rst_n comes between the notices of the three
-misses and the invalidation, the order of the four is 0, 1, 2 and 3.
+follow the entries in the order 3, 4, 5, 0, 1 and 2. With eight misses instead of six, in entries 0
+to 7, the walks follow the entries in the order 3, 4, 5, 6, 7, 2, 0 and 1. With four misses held
+instead of six, in entries 0 to 3, the order is 3, 0, 1 and 2. If an rst_n comes between the notices
+of the three misses and the invalidation, the order of the four is 0, 1, 2 and 3.
 
 12 ECO revision
 ===============
