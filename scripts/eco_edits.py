@@ -1033,6 +1033,7 @@ class Patch:
         self.rare = {}
         self.substituted = []
         self.summary_roots = []
+        self.moved_loads = []
 
     def fresh(self, prefix):
         self.counter += 1
@@ -1368,6 +1369,7 @@ class Patch:
         points = self.endpoints(new_sequential, old_sequential)
         if self.method == "roots" and not self.rectify_left:
             self.roots(points, added_registers)
+            self.keep_old_loads()
             edited = apply_edits(self.base, self.library, self.edits)
             view = View(edited, self.library, self.functions, self.graph, "edited")
             # Endpoints that the proof of the edits named as differing are
@@ -2204,6 +2206,7 @@ class Patch:
             for instance, bit in loads:
                 if instance == "=":
                     raise ValueError(f"root {target} drives an assignment")
+                self.moved_loads.append((len(self.edits), target, instance, bit))
                 self.edits.append(("connect", instance, bit, driven))
             self.old.loads[target] = kept
             if kept:
@@ -2357,6 +2360,64 @@ class Patch:
             self.summary[f"roots, round {round_number + 2}"] = len(first)
         self.summary["base nets driven anew"] = len(self.substituted)
         return []
+
+    def keep_old_loads(self):
+        """A root takes every load of its base net, but synthesis may share
+        that net with logic whose patched counterpart still reads the old
+        value. Loads in the fan-in of endpoints that differ are put back on
+        the old net one at a time, and a move stays only if it leaves fewer
+        endpoints differing and none newly."""
+        wrong, counts = check_edits(self, self.base, self.patched, self.library)
+        wrong = {(name, bit) for name, bit, kind in wrong}
+        self.summary["endpoints that differ after the roots"] = len(wrong)
+        if not wrong:
+            return
+        edited = apply_edits(self.base, self.library, self.edits)
+        drivers = {}
+        for instance, (cell_name, pins) in edited.instances.items():
+            cell = self.library[cell_name]
+            for pin in cell.outputs:
+                for net in pins.get(pin, []):
+                    drivers[net] = instance
+        view = View(edited, self.library, self.functions, self.graph, "edited")
+        cone = set()
+        pending = [view.bits.get((name, bit)) for name, bit in wrong if name != "port"]
+        pending += [bit for name, bit in wrong if name == "port"]
+        seen = set()
+        while pending and len(cone) < 50000:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            instance = drivers.get(net)
+            if instance is None or instance in cone:
+                continue
+            cell_name, pins = edited.instances[instance]
+            cell = self.library[cell_name]
+            if cell.clocks:
+                continue
+            cone.add(instance)
+            for pin in cell.inputs:
+                pending.extend(pins.get(pin, []))
+        candidates = [move for move in self.moved_loads if move[2] in cone]
+        progress(f"{len(wrong)} endpoints differ after the roots, {len(candidates)} moved loads in their fan-in")
+        kept = 0
+        for index, target, instance, bit in candidates:
+            moved = self.edits[index]
+            self.edits[index] = ("connect", instance, bit, target)
+            trial, counts = check_edits(self, self.base, self.patched, self.library)
+            trial = {(name, other) for name, other, kind in trial}
+            if len(trial) < len(wrong) and trial <= wrong:
+                wrong = trial
+                kept += 1
+                self.old.loads.setdefault(target, []).append((instance, bit))
+                self.sourced.add(target)
+                progress(f"load {instance} {bit} stays on {target}: {len(wrong)} endpoints differ")
+                if not wrong:
+                    break
+            else:
+                self.edits[index] = moved
+        self.summary["loads kept on the old net"] = kept
 
     def current_output(self, instance, pin):
         """The net on an output pin of a base gate, after the edits so far."""
