@@ -69,7 +69,10 @@
    "+test=random +seed=9",
    "+test=pfb +seed=10",
    "+test=lru +seed=11",
-   "+test=review +seed=12"
+   "+test=review +seed=12",
+   "+test=pte +seed=13",
+   "+test=apb_reset +seed=14",
+   "+test=reset_ready +seed=15"
   ],
   "timescale": "1ns/1ps"
  },

@@ -17,9 +17,9 @@
          bit        walked;
          longint    walk_n;
          bit        walk_answered;
-@@ -123,6 +126,9 @@
+@@ -131,6 +134,9 @@
          bit        pt_unmapped [bit [63:0]];
-         bit        two_mb_low_garbage;
+         walk_line_t given_line [bit [51:0]];
  
 +        // pages the walker marked dirty, with the version of the mapping
 +        int        dirty_mark [bit [63:0]];
@@ -27,7 +27,7 @@
          // translations the walker delivered, by key
          xlat_t     allowed [bit [63:0]][$];
  
-@@ -167,8 +173,8 @@
+@@ -175,8 +181,8 @@
          bit [15:0] switch_asid;
  
          // controls
@@ -38,18 +38,18 @@
          bit        ctrl_amb;
          longint    ctrl_last_n;
          bit        ctrl_window;
-@@ -336,6 +342,9 @@
+@@ -345,6 +351,9 @@
              if (attr == 8'h00) begin
                  return 64'h0;
              end
 +            if (dirty_mark.exists(key) && dirty_mark[key] == version_of(key)) begin
 +                attr[7] = attr[7] | attr[2];
 +            end
-             if (region_is_2mb(vpn) && !two_mb_low_garbage) begin
+             if (region_is_2mb(vpn)) begin
                  ppn[8:0] = 9'h0;
              end
-@@ -346,6 +355,73 @@
-             return pte[0] && (pte[1] || pte[3]);
+@@ -373,6 +382,73 @@
+                    !(size && pte[18:10] != '0);
          endfunction
  
 +        // --------------------------------------------------------------------
@@ -66,7 +66,7 @@
 +            bit [63:0] pte;
 +            key = key_of(vpn, asid);
 +            pte = pte_of(vpn, asid);
-+            if (usable(pte) && pte[2]) begin
++            if (usable(pte, region_is_2mb(vpn)) && pte[2]) begin
 +                dirty_mark[key] = version_of(key);
 +            end
 +        endfunction
@@ -122,7 +122,7 @@
          // expected response fields for a lookup of vpn
          function bit [35:0] rsp_ppn_of(bit [63:0] pte, bit size, bit [35:0] vpn);
              if (size) begin
-@@ -499,7 +575,7 @@
+@@ -547,7 +623,7 @@
              walker_idle_n = -1;
              cur_asid = 16'h0;
              switch_pending = 0;
@@ -131,7 +131,7 @@
              ctrl_amb = 0;
              ctrl_window = 0;
              reg_val.delete();
-@@ -626,6 +702,7 @@
+@@ -674,6 +750,7 @@
              l.maybe_forced = 0;
              l.epoch    = l1_epoch;
              l.pred     = PRED_MISS;
@@ -139,7 +139,7 @@
              if (trace_on && vpn == trace_vpn) $display("TRACE %0d lookup pipe %0d asid %h/%h", n, pipe, l.asid0, l.asid1);
  
              // PTT read in S1
-@@ -660,10 +737,16 @@
+@@ -708,10 +785,16 @@
                  end
              end
  
@@ -157,7 +157,7 @@
                  l.expect_hit = 1;
              end
              if (l.pred == PRED_HIT) begin
-@@ -713,6 +796,10 @@
+@@ -761,6 +844,10 @@
                                       allowed[k][i].added, allowed[k][i].removed);
                      end
                  end
@@ -168,7 +168,7 @@
                  if (l.pred == PRED_HIT && (l.ptt_ppn != ppn || l.ptt_attr != attr)) begin
                      fail($sformatf("pipe %0d: PTT hit vpn %h returned ppn %h, refilled with %h", pipe, vpn, ppn, l.ptt_ppn));
                  end
-@@ -896,6 +983,8 @@
+@@ -944,6 +1031,8 @@
                  e.last_rsp_n    = n;
                  e.any_store     = l.store;
                  e.first_store_n = l.store ? n : NEVER;
@@ -177,7 +177,7 @@
                  e.walked        = 0;
                  e.walk_answered = 0;
                  e.walk_fault    = 0;
-@@ -920,6 +1009,12 @@
+@@ -968,6 +1057,12 @@
                      mq[i].any_store = 1;
                      mq[i].first_store_n = n;
                  end
@@ -190,7 +190,7 @@
              end
          endfunction
  
-@@ -1004,6 +1099,10 @@
+@@ -1052,6 +1147,10 @@
              end else if (!e.walked) begin
                  cnt_pfb_max++;
              end
@@ -201,7 +201,7 @@
  
              // L1 install
              if (!fault) begin
-@@ -1131,7 +1230,7 @@
+@@ -1179,7 +1278,7 @@
              if (!store && mq[i].any_store && mq[i].first_store_n <= sent_n - 4) begin
                  fail($sformatf("walk vpn %h lacks the store bit of a merged store", vpn));
              end
@@ -210,7 +210,7 @@
                  fail($sformatf("walk for vpn %h asid %h, which the L2 must hold", vpn, asid));
              end
          endfunction
-@@ -1353,10 +1452,10 @@
+@@ -1405,10 +1504,10 @@
              case (addr)
                  'h004: begin
                      if (done == 1) begin
@@ -223,7 +223,7 @@
                          ctrl_amb = ctrl_alt != ctrl;
                      end
                  end
-@@ -1395,9 +1494,9 @@
+@@ -1447,9 +1546,9 @@
              case (addr)
                  'h000: ok = data == ID_VALUE;
                  'h004: begin
@@ -237,7 +237,7 @@
                  end
 --- a/tb/dtlb_walker.sv
 +++ b/tb/dtlb_walker.sv
-@@ -190,6 +190,9 @@
+@@ -191,6 +191,9 @@
              end
              last_due = w.due;
              w.stale = lenient;
@@ -249,7 +249,7 @@
              requests++;
 --- a/tb/parsley_dtlb_tb.sv
 +++ b/tb/parsley_dtlb_tb.sv
-@@ -1127,9 +1127,9 @@
+@@ -1145,9 +1145,9 @@
          end
      endfunction
  
@@ -261,7 +261,7 @@
      endtask
  
      task automatic expect_walks(longint prior, longint delta, string what);
-@@ -3455,11 +3455,454 @@
+@@ -3841,11 +3841,454 @@
          test_random_body(16000);
      endtask
  
@@ -721,16 +721,19 @@
              "workload": test_workload();
              "reset":    test_reset();
              "ptt":      test_ptt();
-@@ -3472,8 +3915,21 @@
+@@ -3858,11 +4301,24 @@
              "pfb":      test_pfb();
              "lru":      test_lru();
              "review":   test_review();
--            default:    model.fail($sformatf("unknown test %s", test_name));
 +            "eco_off":  test_eco_off();
 +            "eco_on":   test_eco_on();
 +            "eco_ptt":  test_eco_ptt();
 +            "eco_l2":   test_eco_l2();
 +            "eco_flip": test_eco_flip();
+             "pte":      test_pte();
+             "apb_reset": test_apb_reset();
+             "reset_ready": test_reset_ready();
+-            default:    model.fail($sformatf("unknown test %s", test_name));
 +            default:    model.fail($sformatf("unknown test %s", name));
          endcase
 +    endtask

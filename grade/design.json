@@ -69,7 +69,10 @@
    "+test=random +seed=9 +period_ns=1.0",
    "+test=pfb +seed=10 +period_ns=1.0",
    "+test=lru +seed=11 +period_ns=1.0",
-   "+test=review +seed=12 +period_ns=1.0"
+   "+test=review +seed=12 +period_ns=1.0",
+   "+test=pte +seed=13 +period_ns=1.0",
+   "+test=apb_reset +seed=14 +period_ns=1.0",
+   "+test=reset_ready +seed=15 +period_ns=1.0"
   ],
   "timescale": "1ns/1ps"
  },
