@@ -109,7 +109,7 @@ module dtlb_maint (
     end
 
     always_ff @(posedge clk) begin
-        if (rst_ready)
+        if (rst_ready | rst)
             inv_ready <= 1'b0;
         else
             inv_ready <= init_level & (next_state == IDLE);

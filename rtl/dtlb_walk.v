@@ -292,7 +292,7 @@ module dtlb_walk (
     end
 
     always_ff @(posedge clk) begin
-        if (rst_ready)
+        if (rst_ready || rst)
             walk_rsp_ready <= 1'b0;
         else
             walk_rsp_ready <= mp_init_done && (next_state == LINE_FREE);

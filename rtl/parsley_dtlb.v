@@ -254,13 +254,14 @@ module parsley_dtlb #(
     );
 
     // The readies fall one edge before the logic takes the reset, so that no
-    // transfer is accepted at the edge that resets the logic behind it.
+    // transfer is accepted at the edge that resets the logic behind it, and
+    // stay low while the logic's reset lasts, also after a one-edge rst_n.
     always @(posedge clk) begin
         rst <= rst_ready;
     end
 
     always @(posedge clk) begin
-        if (rst_ready)
+        if (rst_ready || rst)
             lookup_ready <= 1'b0;
         else
             lookup_ready <= mp_init_done;
