@@ -190,7 +190,7 @@
              end
          endfunction
  
-@@ -1052,6 +1147,10 @@
+@@ -1053,6 +1148,10 @@
              end else if (!e.walked) begin
                  cnt_pfb_max++;
              end
@@ -201,8 +201,8 @@
  
              // L1 install
              if (!fault) begin
-@@ -1179,7 +1278,7 @@
-             if (!store && mq[i].any_store && mq[i].first_store_n <= sent_n - 4) begin
+@@ -1180,7 +1279,7 @@
+             if (!store && mq[i].any_store && mq[i].first_store_n <= sent_n - 2) begin
                  fail($sformatf("walk vpn %h lacks the store bit of a merged store", vpn));
              end
 -            if (!mq[i].maint_overlap && !maint_active() && l2_must_hit(vpn, asid)) begin
@@ -210,7 +210,7 @@
                  fail($sformatf("walk for vpn %h asid %h, which the L2 must hold", vpn, asid));
              end
          endfunction
-@@ -1405,10 +1504,10 @@
+@@ -1407,10 +1506,10 @@
              case (addr)
                  'h004: begin
                      if (done == 1) begin
@@ -223,7 +223,7 @@
                          ctrl_amb = ctrl_alt != ctrl;
                      end
                  end
-@@ -1447,9 +1546,9 @@
+@@ -1450,9 +1549,9 @@
              case (addr)
                  'h000: ok = data == ID_VALUE;
                  'h004: begin
