@@ -2367,6 +2367,7 @@ class Patch:
         value. Loads in the fan-in of endpoints that differ are put back on
         the old net one at a time, and a move stays only if it leaves fewer
         endpoints differing and none newly."""
+        self.break_loops()
         wrong, counts = check_edits(self, self.base, self.patched, self.library)
         wrong = {(name, bit) for name, bit, kind in wrong}
         self.summary["endpoints that differ after the roots"] = len(wrong)
@@ -2418,6 +2419,76 @@ class Patch:
             else:
                 self.edits[index] = moved
         self.summary["loads kept on the old net"] = kept
+
+    def fan_in(self, edited, nets, limit=50000):
+        """Gates of the edited netlist behind some nets, up to registers."""
+        drivers = {}
+        for instance, (cell_name, pins) in edited.instances.items():
+            for pin in self.library[cell_name].outputs:
+                for net in pins.get(pin, []):
+                    drivers[net] = instance
+        cone = set()
+        seen = set()
+        pending = list(nets)
+        while pending and len(cone) < limit:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            instance = drivers.get(net)
+            if instance is None or instance in cone:
+                continue
+            cell_name, pins = edited.instances[instance]
+            cell = self.library[cell_name]
+            if cell.clocks:
+                continue
+            cone.add(instance)
+            for pin in cell.inputs:
+                pending.extend(pins.get(pin, []))
+        return cone
+
+    def break_loops(self):
+        """A root whose copied logic reads a net behind its own base net closes
+        a loop through the loads that it took. Such a load goes back on the
+        old net, the one of the loop first that leaves no loop there."""
+        for _ in range(20):
+            edited = apply_edits(self.base, self.library, self.edits)
+            try:
+                view = View(edited, self.library, self.functions, self.graph, "edited")
+                registers = {name for name in self.patched.instances if self.sequential(self.patched, name)}
+                for name, bit, current, net in self.endpoints(registers, set()):
+                    if name == "port":
+                        view.of(bit)
+                    elif (name, bit) in view.bits:
+                        view.of(view.bits[(name, bit)])
+                return
+            except ValueError as error:
+                match = re.search(r"loop through (\S+)", str(error))
+                if not match:
+                    raise
+                loop_net = match.group(1)
+            cone = self.fan_in(edited, [loop_net])
+            candidates = [move for move in self.moved_loads if move[2] in cone]
+            progress(f"loop through {loop_net}: {len(candidates)} moved loads behind it")
+            broken = False
+            for index, target, instance, bit in candidates:
+                moved = self.edits[index]
+                self.edits[index] = ("connect", instance, bit, target)
+                trial = View(apply_edits(self.base, self.library, self.edits), self.library,
+                             self.functions, self.graph, "edited")
+                try:
+                    trial.of(loop_net)
+                except ValueError:
+                    self.edits[index] = moved
+                    continue
+                self.old.loads.setdefault(target, []).append((instance, bit))
+                self.sourced.add(target)
+                self.summary["loads put back to break a loop"] += 1
+                progress(f"load {instance} {bit} stays on {target}: no loop through {loop_net}")
+                broken = True
+                break
+            if not broken:
+                raise ValueError(f"loop through {loop_net} that no moved load breaks")
 
     def current_output(self, instance, pin):
         """The net on an output pin of a base gate, after the edits so far."""
