@@ -59,20 +59,17 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload +seed=1",
-   "+test=reset +seed=2",
+   "+test=reset+apb_reset +seed=2",
    "+test=ptt+eco_ptt +seed=3",
    "+test=missq +seed=4",
-   "+test=inval +seed=5",
+   "+test=inval+pte +seed=5",
    "+test=regs +seed=6",
    "+test=dirty+eco_off+eco_on +seed=7",
    "+test=murphi+eco_l2 +seed=8",
    "+test=random+eco_flip +seed=9",
    "+test=pfb +seed=10",
    "+test=lru +seed=11",
-   "+test=review+eco_flip +seed=12",
-   "+test=pte +seed=13",
-   "+test=apb_reset +seed=14",
-   "+test=reset_ready +seed=15"
+   "+test=review+eco_flip+reset_ready +seed=12"
   ],
   "timescale": "1ns/1ps"
  },

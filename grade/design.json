@@ -59,20 +59,17 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload +seed=1 +period_ns=1.0",
-   "+test=reset +seed=2 +period_ns=1.0",
+   "+test=reset+apb_reset +seed=2 +period_ns=1.0",
    "+test=ptt +seed=3 +period_ns=1.0",
    "+test=missq +seed=4 +period_ns=1.0",
-   "+test=inval +seed=5 +period_ns=1.0",
+   "+test=inval+pte +seed=5 +period_ns=1.0",
    "+test=regs +seed=6 +period_ns=1.0",
    "+test=dirty +seed=7 +period_ns=1.0",
    "+test=murphi +seed=8 +period_ns=1.0",
    "+test=random +seed=9 +period_ns=1.0",
    "+test=pfb +seed=10 +period_ns=1.0",
    "+test=lru +seed=11 +period_ns=1.0",
-   "+test=review +seed=12 +period_ns=1.0",
-   "+test=pte +seed=13 +period_ns=1.0",
-   "+test=apb_reset +seed=14 +period_ns=1.0",
-   "+test=reset_ready +seed=15 +period_ns=1.0"
+   "+test=review+reset_ready +seed=12 +period_ns=1.0"
   ],
   "timescale": "1ns/1ps"
  },
