@@ -235,46 +235,6 @@
                          ctrl_amb = 0;
                      end
                  end
---- a/tb/README.rst
-+++ b/tb/README.rst
-@@ -504,7 +504,9 @@
- =======================================  ==============  ================================================
- the twelve runs above                    before mends    all pass, about 5 s together
- pte, apb_reset, reset_ready              before mends    all three fail
--all fifteen, at 1.176 ns and 1.0 ns      mended          all pass, each under 1.2 s
-+the fifteen runs but murphi and          mended          all pass, each under 1.2 s, about 5.3 s for
-+apb_reset                                                all fifteen
-+murphi, apb_reset                        mended          fail on ``rst_n`` pulses of one clk period
- =======================================  ==============  ================================================
- 
- The first lines of the three new runs on the RTL before the mends read as follows::
-@@ -520,13 +522,19 @@
- the cycle before the reset edge at all 16 offsets, and ``inv_ready`` at 1 at ten of them.
- 
- On the mended RTL the walk request falls at the fourth edge after ``rst_n`` at every offset of
--reset_ready, with all readies 0 in the cycle before it. The mended RTL also holds the readies low
--while the logic's reset is active, so a ``rst_n`` of one clk period, which spans a single rising edge
--and is below the minimum of interface section 9.1, still leaves them low until the initialization
--ends. apb_reset and murphi keep their 1-cycle pulses as such cases. The model's replay, store-bit and
--address rules of interface sections 4.5, 6 and 8.1 were tightened with the mended RTL, and all
--fifteen runs pass with them, but no mutant or broken copy of the RTL has yet been shown to fail
--them.
-+reset_ready, with all readies 0 in the cycle before it. A ``rst_n`` low for one clk period spans a
-+single rising edge, which interface section 9.1 no longer allows. The second synchronizer stage is
-+then high for one cycle only, and ``lsN_req_ready`` is 1 again in the cycle after the logic's reset,
-+before the initialization, so a lookup is accepted there. murphi fails in case 8 and apb_reset in its
-+1-cycle cases in this way, and their first lines read as follows::
-+
-+    ERROR [cycle 13318] output activity while in reset or initialization
-+    ERROR [cycle 13575] walk request vpn 7c3ab3f78 asid 0000 matches no queued miss
-+    ERROR [cycle 343] a ready is high 4 cycles after rst_n was released, before the L2 initialization
-+
-+Both runs stay in as misses. In a copy of the mended RTL whose readies are also cleared while the
-+logic's reset is active, all fifteen runs passed at 1.176 ns. A copy of the bench with 2-cycle pulses
-+in place of the 1-cycle ones passed apb_reset on the mended RTL as it stands.
- 
- 7 Mutation check
- ================
 --- a/tb/dtlb_walker.sv
 +++ b/tb/dtlb_walker.sv
 @@ -191,6 +191,9 @@
