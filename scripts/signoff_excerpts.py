@@ -7,7 +7,7 @@
 one text file for a run record. Nothing is judged here: lines are copied as
 the sign-off command wrote them, with the build folder's path shortened.
 
-Usage: signoff_excerpts.py BUILD COMMIT -o FILE
+Usage: signoff_excerpts.py BUILD COMMIT -o FILE [--run LOG:NAME ...] [--what TEXT]
 """
 
 import argparse
@@ -41,18 +41,19 @@ def main():
     parser.add_argument("build", type=Path)
     parser.add_argument("commit")
     parser.add_argument("-o", "--output", type=Path, required=True)
+    parser.add_argument("--run", action="append", help="log stem and configuration name, LOG:NAME")
+    parser.add_argument("--what", default="the release run: make signoff SIGNOFF_FLAGS=--record on a clean clone",
+                        help="the run that wrote the logs")
     args = parser.parse_args()
+    runs = [tuple(pair.split(":", 1)) for pair in args.run] if args.run else RUNS
     build = args.build.resolve()
     prefix = str(build) + "/"
 
-    out = [f"Excerpts of the sign-off command's output in the release 1.1 run: make signoff "
-           f"SIGNOFF_FLAGS=--record",
-           f"on a clean clone of commit {args.commit} (runs/release-1.1.rst). Group lines, figures "
-           f"and verdict of each",
-           "configuration, copied from build/signoff-logs/ without change; the notes under each "
-           "group are left out.",
+    out = [f"Excerpts of the sign-off command's output in {args.what} of commit {args.commit}.",
+           "Group lines, figures and verdict of each configuration, copied from build/signoff-logs/",
+           "without change; the notes under each group are left out.",
            "Written by scripts/signoff_excerpts.py."]
-    for log, _ in RUNS:
+    for log, _ in runs:
         path = build / "signoff-logs" / f"{log}.log"
         lines = [line for line in path.read_text().splitlines() if GROUP_LINE.match(line)]
         if not any(line.startswith("SIGNOFF") for line in lines):
@@ -61,7 +62,7 @@ def main():
 
     out += ["", "Selected items of each configuration's report.json "
                 "(build/signoff/NAME/report.json), as written:"]
-    for _, name in RUNS:
+    for _, name in runs:
         report = json.loads((build / "signoff" / name / "report.json").read_text())
         out += ["", f"==== {name}: verdict {report['verdict']}"]
         for group, names in ITEMS.items():
