@@ -30,13 +30,15 @@ R4    (a) A miss that searched the L1 one cycle before      high      Fills upda
       entry while the clean copy stays. (c) A PFB hit                 a new entry. A PFB hit fills the L2 only when the
       fills the L2 although the L2 hit in the same slot.              L2 missed.
 R5    The APB toggle handshake makes a write on a reset     high      Four-phase handshake resting at 0. Each side         bench test=regs, test=reset,
-      of either side alone, or repeats the last one.                  ignores the other's line after its reset until it    message model
-                                                                      reads 0. The clk reset state makes the slave
-                                                                      answer with apb_pslverr.
-R6    After rst_n with four walks open, the in-order        high      Responses echo VPN and ASID, and one that matches    bench test=reset, message model
-      responses to the old requests are taken as the new              no open request is dropped. Every ready stays low
-      request's line. Ready rising during the reset                   until the synchronized reset and the L2
-      accepts a lookup that is never answered.                        initialization end.
+      of either side alone, or repeats the last one.                  ignores the other's line after its reset until it    test=apb_reset, message model
+                                                                      reads 0. The clk reset state is held until the
+                                                                      slave has seen it, and makes the slave answer
+                                                                      with apb_pslverr.
+R6    After rst_n with four walks open, the in-order        high      Responses echo VPN and ASID, and one that matches    bench test=reset,
+      responses to the old requests are taken as the new              no open request is dropped. Every ready falls one    test=reset_ready, message
+      request's line. Ready rising during the reset                   edge before the logic takes the synchronized reset   model
+      accepts a lookup that is never answered.                        and stays low until it and the L2 initialization
+                                                                      end.
 R7    With the macros counted inside the 52%, the outline   high      Utilization is the cell area over the core area      floorplan script, placed run
       gives macros 35% instead of about half, and the                 that the macros leave. The 256x128 stands upright    (runs/README.rst)
       84 um 256x128 cannot lie in the 61 um band.                     across the north row and the band.

@@ -33,7 +33,9 @@ Sections 5, 8, 9 and 11 give the figures of release 1.1, whose base holds the sp
 views are those that run wrote. Release 1.2 rebuilt those layouts byte for byte and adds the 1.0 GHz
 grade of section 12 (runs/release-1.2.rst). Sections 2, 3, 7 and 10 give release 1.0's figures (runs
 signoff-base and views-base) where they name that run; the spare cells changed the layout but no
-port, pin, strap or outline.
+port, pin, strap or outline. The base and the grade were laid out again on the RTL of commit d503ed9
+(runs/rtl-mend.rst) with the committed floorplan scripts. The port timing and other figures of
+sections 5, 8, 9, 11 and 12 were not measured again on those layouts.
 
 2 Views
 =======
@@ -194,7 +196,7 @@ that the reset check runs (scripts/README.rst, section 2).
    at power-up.
 3. Release both.
 4. Wait for ls0_req_ready and ls1_req_ready, which rise once the L2 initialization has written
-   every set, about 260 clk cycles after the release (259 in the check).
+   every set, about 260 clk cycles after the release (260 in the check).
 
 walk_rsp_ready and inv_ready also stay low until step 4. APB transfers end with apb_pslverr while
 rst_n is asserted and until the APB slave has seen the clk domain's reset state and the clk domain
