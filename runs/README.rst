@@ -67,6 +67,10 @@ release-1.2, base      whole sign-off    +133.3    0.0       +12.3     2 tracks 
 release-1.2, ECO       whole sign-off    +44.2     0.0       +13.0     not taken                  0        8,397
 release-1.2, metal     whole sign-off    +44.2     0.0       +12.5     not taken                  0        8,397
 release-1.2, grade     whole sign-off    +69.7     0.0       +9.3      1 track on 1 edge          0        8,369
+rtl-mend, ECO 6bc7892  ECO layout        -120.9    not run   not run   not taken                  not run  not taken
+rtl-mend, ECO d503ed9  ECO layout        -192.5    not run   not run   not taken                  not run  not taken
+rtl-mend, base         whole sign-off    +150.3    0.0       +12.4     1 track on 1 edge          0        8,370
+rtl-mend, grade        whole sign-off    +34.2     0.0       +12.5     1 track on 1 edge          0        8,419
 =====================  ================  ========  ========  ========  =========================  =======  ===========
 
 The trial run fp-l1-32-trial stood on the plan's outline of 191.214 um x
@@ -97,7 +101,9 @@ The release-1.1 rows are the three whole sign-off runs of ``make signoff`` on a 
 commit 2421143 (``release-1.1.rst``). The grade rows are the 1.0 GHz grade's attempts of
 ``grade.rst``, made in the working checkout at 1.0 ns with the grade's constraints. The
 release-1.2 rows are the four whole sign-off runs of ``make signoff`` on a clean clone of commit
-935e3fd (``release-1.2.rst``).
+935e3fd (``release-1.2.rst``). The rtl-mend ECO rows give the flow's setup on its own extraction
+after the threshold swaps of ``make eco`` on the two bases of that record, and its base and grade
+rows the whole sign-off runs in the working checkout (``rtl-mend.rst``).
 
 2 Size parameter
 ================
@@ -187,6 +193,11 @@ Each run that decided something has a record of its own:
   the four configurations built to GDS, the own checks and the views of each
   passed, and all four sign-off runs SIGNOFF PASS. Excerpts are in
   ``release-1.2/signoff-excerpts.txt``.
+* ``rtl-mend.rst`` lays the base and the grade out again on the RTL with the
+  three mends (PTE validity, APB transfers across a short reset, readies in
+  the reset cycle), signs both off, and records the ECO attempts on the new
+  base and the metal edit step's stop. Its pictures and sign-off excerpts
+  are in ``rtl-mend/``.
 
 4 Reproduction
 ==============

@@ -2,37 +2,37 @@ name,figure,value
 parsley_dtlb,bench_l2_slots_per_cycle,1
 parsley_dtlb,bench_ptt_hit_latency,4
 parsley_dtlb,bench_translations_per_cycle,2
-parsley_dtlb,cell_area_um2,8384.21
+parsley_dtlb,cell_area_um2,8370.25
 parsley_dtlb,core_area_um2,27946.8
 parsley_dtlb,die_area_um2,28679.9
 parsley_dtlb,die_aspect,1.29583
-parsley_dtlb,excepted_endpoints,1412
+parsley_dtlb,excepted_endpoints,1416
 parsley_dtlb,exceptions,14
-parsley_dtlb,hold_slack_ns,0.012346
+parsley_dtlb,hold_slack_ns,0.012389
 parsley_dtlb,max_delays_ns,1.176
 parsley_dtlb,period_ns,1.176
-parsley_dtlb,power_mw,72.7048
-parsley_dtlb,setup_slack_ns,0.133307
-parsley_dtlb,synth_cells,45593
-parsley_dtlb,timed_endpoints,42628
-parsley_dtlb,wire_length_um,515533
+parsley_dtlb,power_mw,72.5142
+parsley_dtlb,setup_slack_ns,0.150265
+parsley_dtlb,synth_cells,45607
+parsley_dtlb,timed_endpoints,42684
+parsley_dtlb,wire_length_um,506740
 parsley_dtlb_1ghz,bench_l2_slots_per_cycle,1
 parsley_dtlb_1ghz,bench_ptt_hit_latency,4
 parsley_dtlb_1ghz,bench_translations_per_cycle,2
-parsley_dtlb_1ghz,cell_area_um2,8369.27
+parsley_dtlb_1ghz,cell_area_um2,8419.47
 parsley_dtlb_1ghz,core_area_um2,27946.8
 parsley_dtlb_1ghz,die_area_um2,28679.9
 parsley_dtlb_1ghz,die_aspect,1.29583
-parsley_dtlb_1ghz,excepted_endpoints,1412
+parsley_dtlb_1ghz,excepted_endpoints,1416
 parsley_dtlb_1ghz,exceptions,14
-parsley_dtlb_1ghz,hold_slack_ns,0.009345
+parsley_dtlb_1ghz,hold_slack_ns,0.012463
 parsley_dtlb_1ghz,max_delays_ns,1
 parsley_dtlb_1ghz,period_ns,1
-parsley_dtlb_1ghz,power_mw,84.0636
-parsley_dtlb_1ghz,setup_slack_ns,0.069676
-parsley_dtlb_1ghz,synth_cells,45745
-parsley_dtlb_1ghz,timed_endpoints,42628
-parsley_dtlb_1ghz,wire_length_um,521792
+parsley_dtlb_1ghz,power_mw,84.3827
+parsley_dtlb_1ghz,setup_slack_ns,0.034163
+parsley_dtlb_1ghz,synth_cells,45874
+parsley_dtlb_1ghz,timed_endpoints,42684
+parsley_dtlb_1ghz,wire_length_um,507667
 parsley_dtlb_eco,bench_l2_slots_per_cycle,1
 parsley_dtlb_eco,bench_ptt_hit_latency,4
 parsley_dtlb_eco,bench_translations_per_cycle,2
