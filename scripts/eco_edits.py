@@ -17,7 +17,11 @@ that the change adds is looked for first among the base nets that read the
 leaves that only the changed value reads, then beside the new register in
 the resynthesized netlist. A value that random words seldom set is looked up
 among the base nets behind its leaf of smallest fanout with the same leaves,
-by proof. Endpoints that a proof names as still differing (--rewire, written
+by proof. Where no single base net gives the added term, an input of the
+gate that drives the low cofactor may join it as an enable. A root is left
+out where the patched netlist still carries its old value into logic that
+only follows roots, and the nets after it are taken instead.
+Endpoints that a proof names as still differing (--rewire, written
 by the checker's report) get the same cofactor form where it proves, else
 are rewired to copies of their resynthesized logic.
 The edits are only as good as the proof of the edited netlist
@@ -2172,6 +2176,63 @@ class Patch:
             if edited:
                 self.summary["roots made on an edited net"] += 1
             return result
+        if high not in (TRUE, FALSE):
+            return self.shannon_pairs(net, literal, low, low_net, zero_cond, extra)
+        return None
+
+    def shannon_pairs(self, net, literal, low, low_net, zero_cond, extra):
+        """n = n0 | (!q0 & y & z) or n = n0 & (q0 | y | z), with y a base net
+        that reads the leaves that the change adds and z an input of the gate
+        that drives n0: the added term often sits under the same enable as
+        n0, which no single base net carries."""
+        graph = self.graph
+        driver = self.old.driver.get(low_net)
+        if driver is None or driver[0] == "=" or not self.old.is_logic(driver[0], driver[2]):
+            return None
+        cell_name, pins = self.base.instances[driver[0]]
+        function = self.old.function(cell_name, driver[2])
+        inputs = [pins[pin][0] for pin in function.pins if pins.get(pin)]
+        inputs = [source for source in inputs if source not in self.released]
+        target = graph.value(literal)
+        tried = 0
+        for first in extra:
+            for other in (first, negate(first)):
+                for source in inputs:
+                    start = self.old.of(source)
+                    for enable in (start, negate(start)):
+                        for kind in ("or", "and"):
+                            if kind == "or":
+                                term = graph.conjunction([negate(zero_cond), other, enable])
+                                built = negate(graph.conjunction([negate(low), negate(term)]))
+                            else:
+                                term = negate(graph.conjunction([negate(zero_cond), negate(other), negate(enable)]))
+                                built = graph.conjunction([low, term])
+                            if graph.value(built) != target:
+                                continue
+                            tried += 1
+                            if tried > 40:
+                                return None
+                            if not self.prover.equal(built, literal):
+                                continue
+                            if kind == "or":
+                                condition = self.carrier_of(negate(zero_cond))
+                                master = "AO31x2_ASAP7_75t_L"
+                                pins_in = [("A1", condition), ("A2", self.carrier_of(other)),
+                                           ("A3", self.carrier_of(enable)), ("B", low_net)]
+                            else:
+                                condition = self.carrier_of(zero_cond)
+                                master = "OA31x2_ASAP7_75t_L"
+                                pins_in = [("A1", condition), ("A2", self.carrier_of(other)),
+                                           ("A3", self.carrier_of(enable)), ("B", low_net)]
+                            if any(source is None for pin, source in pins_in):
+                                continue
+                            result = self.gate(master, pins_in)
+                            self.offer(literal, result)
+                            self.built[net] = result
+                            self.summary["roots made by two cases and an enable"] += 1
+                            if os.environ.get("ECO_DEBUG"):
+                                progress(f"shannon {net}: {kind} with an enable of {low_net}")
+                            return result
         return None
 
     def substitute(self, net, targets, forbidden):
@@ -2260,30 +2321,36 @@ class Patch:
             by_literal[self.old.of(net)].append(net)
         order = self.patched_order()
         position = {net: index for index, net in enumerate(order)}
-        covered = set()
-        affected = set()
-        chosen = []
-        unmatched = 0
-        for net in order:
-            literal = self.new.of(net)
-            start = self.zero.of(net)
-            if literal == start:
-                continue
-            affected.add(net)
-            # a net behind roots only is covered by them; one that also reads
-            # an uncovered changed net may be a root itself
-            changed_inputs = [source for source in self.patched_inputs(net) if source in affected]
-            if changed_inputs and all(source in covered for source in changed_inputs):
+        affected = {net for net in order if self.new.of(net) != self.zero.of(net)}
+        self.old_users = self.unchanged_users(order, affected)
+        excluded = set()
+        for _ in range(8):
+            covered = set()
+            chosen = []
+            unmatched = 0
+            for net in order:
+                if net not in affected:
+                    continue
+                start = self.zero.of(net)
+                # a net behind roots only is covered by them; one that also reads
+                # an uncovered changed net may be a root itself
+                changed_inputs = [source for source in self.patched_inputs(net) if source in affected]
+                if changed_inputs and all(source in covered for source in changed_inputs):
+                    covered.add(net)
+                    continue
+                if start in (TRUE, FALSE) or net in excluded:
+                    continue
+                targets = self.carriers(start, by_literal)
+                if not targets:
+                    unmatched += 1
+                    continue
                 covered.add(net)
-                continue
-            if start in (TRUE, FALSE):
-                continue
-            targets = self.carriers(start, by_literal)
-            if not targets:
-                unmatched += 1
-                continue
-            covered.add(net)
-            chosen.append((net, targets))
+                chosen.append((net, targets))
+            roots = {net for net, targets in chosen}
+            shared = [net for net, targets in chosen if self.shared(net, self.zero.of(net), covered - roots)]
+            if not shared:
+                break
+            excluded.update(shared)
         self.summary["affected nets with no base twin"] = unmatched
         progress(f"first pass: {len(chosen)} roots, {len(affected)} changed nets")
         forbidden = self.behind([target for net, targets in chosen for target, inverted in targets])
@@ -2360,6 +2427,49 @@ class Patch:
             self.summary[f"roots, round {round_number + 2}"] = len(first)
         self.summary["base nets driven anew"] = len(self.substituted)
         return []
+
+    def unchanged_users(self, order, affected):
+        """Nets of the patched netlist that the change leaves as they are and
+        that some gate reads, by their words, with their readers."""
+        self.readers = defaultdict(list)
+        for net in order:
+            for source in self.patched_inputs(net):
+                self.readers[source].append(net)
+        unchanged = defaultdict(list)
+        for net in order:
+            if net in affected or not self.readers.get(net):
+                continue
+            literal = self.new.of(net)
+            if literal in (TRUE, FALSE):
+                continue
+            unchanged[self.graph.value(literal)].append((literal, net))
+        return unchanged
+
+    def shared(self, net, start, followers):
+        """A root drives its base net anew for every load. Where the patched
+        netlist still carries the old value on a net that also feeds logic
+        outside the root's own fan-in, some loads need the old value, so the
+        root is left out and the nets after it are taken instead. Readers that
+        are roots themselves get their own value; those that only follow
+        roots (followers) would take the new one wrongly."""
+        cone = set()
+        pending = [net]
+        while pending and len(cone) < 20000:
+            current = pending.pop()
+            if current in cone:
+                continue
+            cone.add(current)
+            pending.extend(self.patched_inputs(current))
+        for candidate in (start, negate(start)):
+            for literal, other in self.old_users.get(self.graph.value(candidate), [])[:8]:
+                if literal != candidate and not self.prover.equal(literal, candidate):
+                    continue
+                outside = [reader for reader in self.readers[other] if reader not in cone and reader in followers]
+                if outside:
+                    self.summary["roots left out, old value still read"] += 1
+                    progress(f"root {net} left out: {other} carries its old value to {outside[0]}")
+                    return True
+        return False
 
     def keep_old_loads(self):
         """A root takes every load of its base net, but synthesis may share
