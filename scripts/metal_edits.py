@@ -10,15 +10,21 @@ Usage: metal_edits.py --netlist ECO.v --def ECO.def --edits EDITS.txt
                       --edited EDITED.v --proof PROOF.v --names NAMES.txt
                       --used USED.txt --report REPORT.txt
 
-Every signal that the change reads is found from the registers of the RTL
-and the gates that drive them, and each find is checked, so that a netlist of
-another shape stops the step instead of being edited wrongly. EDITED.v is the
-netlist after the edits; PROOF.v is the same with the three spare flops
-renamed to the registers of the resynthesized RTL (NAMES.txt), for the proof.
+Every signal that the change reads is found from the registers of the RTL,
+and each find is checked, so that a netlist of another shape stops the step
+instead of being edited wrongly. The APB terms are found by their function:
+every net whose logic reads only the APB request, handshake and reset
+registers is simulated on all 2^17 values of them, and a term is taken from a
+net that equals it, or built on a spare NAND2 from two nets whose AND is its
+complement. EDITED.v is the netlist after the edits; PROOF.v is the same
+with the three spare flops renamed to the registers of the resynthesized RTL
+(NAMES.txt), for the proof.
 """
 
 import argparse
+import functools
 import math
+import operator
 import re
 import sys
 
@@ -27,6 +33,63 @@ OUTPUTS = {"Y", "QN", "L", "H", "GCLK", "CON", "SN"}
 
 def fail(message):
     sys.exit("metal_edits: " + message)
+
+
+# ----------------------------------------------------------------------------
+# Cell functions
+# ----------------------------------------------------------------------------
+
+GATES = {"AND": (operator.and_, False), "NAND": (operator.and_, True), "OR": (operator.or_, False),
+         "NOR": (operator.or_, True), "XOR": (operator.xor, False), "XNOR": (operator.xor, True)}
+
+
+def majority(a, b, c):
+    return (a & b) | (a & c) | (b & c)
+
+
+OTHERS = {
+    "INV":       [("Y", True, lambda pins: pins["A"])],
+    "CKINVDC":   [("Y", True, lambda pins: pins["A"])],
+    "BUF":       [("Y", False, lambda pins: pins["A"])],
+    "HB1":       [("Y", False, lambda pins: pins["A"])],
+    "HB2":       [("Y", False, lambda pins: pins["A"])],
+    "HB3":       [("Y", False, lambda pins: pins["A"])],
+    "HB4":       [("Y", False, lambda pins: pins["A"])],
+    "TIEHI":     [("H", True, lambda pins: 0)],
+    "TIELO":     [("L", False, lambda pins: 0)],
+    "MAJ":       [("Y", False, lambda pins: majority(pins["A"], pins["B"], pins["C"]))],
+    "MAJI":      [("Y", True, lambda pins: majority(pins["A"], pins["B"], pins["C"]))],
+    "A2O1A1I":   [("Y", True, lambda pins: ((pins["A1"] & pins["A2"]) | pins["B"]) & pins["C"])],
+    "A2O1A1O1I": [("Y", True, lambda pins: (((pins["A1"] & pins["A2"]) | pins["B"]) & pins["C"]) | pins["D"])],
+    "O2A1O1I":   [("Y", True, lambda pins: ((pins["A1"] | pins["A2"]) & pins["B"]) | pins["C"])],
+    "HA":        [("CON", True, lambda pins: pins["A"] & pins["B"]),
+                  ("SN", True, lambda pins: pins["A"] ^ pins["B"])],
+    "FA":        [("CON", True, lambda pins: majority(pins["A"], pins["B"], pins["CI"])),
+                  ("SN", True, lambda pins: pins["A"] ^ pins["B"] ^ pins["CI"])],
+}
+
+
+def cell_function(master):
+    """Outputs of a combinational ASAP7 cell as (pin, inverted, function of
+    the input pins), or None for a register, clock gate or macro."""
+    kind = re.sub(r"x[p\d].*$", "", master)
+    compound = re.fullmatch(r"(AO|OA)(I?)(\d+)", kind)
+    simple = re.fullmatch(r"(N?AND|N?OR|XN?OR)(\d)", kind)
+    if compound:
+        inner, outer = (operator.and_, operator.or_) if compound.group(1) == "AO" else (operator.or_, operator.and_)
+        sizes = [int(digit) for digit in compound.group(3)]
+
+        # a group of one input is named A or A1, as the kind has it
+        def output(pins):
+            groups = [[pins[f"{letter}{number}"] if f"{letter}{number}" in pins else pins[letter]
+                       for number in range(1, size + 1)] for letter, size in zip("ABC", sizes)]
+            return functools.reduce(outer, [functools.reduce(inner, group) for group in groups])
+        return [("Y", compound.group(2) == "I", output)]
+    if simple:
+        join, inverted = GATES[simple.group(1)]
+        inputs = "ABCDE"[:int(simple.group(2))]
+        return [("Y", inverted, lambda pins: functools.reduce(join, [pins[pin] for pin in inputs]))]
+    return OTHERS.get(kind)
 
 
 class Netlist:
@@ -40,11 +103,13 @@ class Netlist:
                 continue
             pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*,|\s*$)", body, re.S)}
             self.cells[name.lstrip("\\")] = (master, pins)
-        self.driver = {}
+        self.driver, self.readers = {}, {}
         for name, (master, pins) in self.cells.items():
             for pin, net in pins.items():
                 if pin in OUTPUTS:
                     self.driver[net] = name
+                else:
+                    self.readers.setdefault(net, []).append(name)
 
     def master(self, name):
         if name not in self.cells:
@@ -57,11 +122,47 @@ class Netlist:
             fail(f"{name} has no pin {pin}")
         return pins[pin]
 
-    def driven_by(self, net, kind):
-        name = self.driver.get(net)
-        if name is None or not self.master(name).startswith(kind):
-            fail(f"net {net} is driven by {name} ({self.master(name) if name else 'nothing'}), not {kind}")
-        return name
+    def register(self, base):
+        """The flop of an RTL register, whatever its kind suffix."""
+        for name in self.cells:
+            if name.split("$")[0] == base:
+                return name
+        fail(f"no register {base}")
+
+    def simulate(self, registers):
+        """Every net whose logic reads only these registers and ties, on all
+        their values at once: bit k of a value is the net at word k. Returns
+        the values and each register's own column."""
+        ones = (1 << (1 << len(registers))) - 1
+        values, columns = {}, {}
+        for index, register in enumerate(registers):
+            half = 1 << index
+            columns[register] = (((1 << half) - 1) << half) * (ones // ((1 << 2 * half) - 1))
+            for pin, net in self.cells[self.register(register)][1].items():
+                if pin == "QN":
+                    values[net] = ones ^ columns[register]
+                elif pin == "Q":
+                    values[net] = columns[register]
+        pending = [name for name, (master, _) in self.cells.items() if master.startswith("TIE")]
+        pending += [reader for net in values for reader in self.readers.get(net, [])]
+        while pending:
+            name = pending.pop()
+            master, pins = self.cells[name]
+            outputs = cell_function(master)
+            inputs = {pin: net for pin, net in pins.items() if pin not in OUTPUTS}
+            if outputs is None or any(net not in values for net in inputs.values()):
+                continue
+            known = {pin: values[net] for pin, net in inputs.items()}
+            for pin, inverted, function in outputs:
+                if pin not in pins or pins[pin] in values:
+                    continue
+                try:
+                    value = function(known)
+                except KeyError:
+                    continue
+                values[pins[pin]] = value ^ ones if inverted else value
+                pending += self.readers.get(pins[pin], [])
+        return values, columns, ones
 
 
 def positions(path):
@@ -93,6 +194,8 @@ def main():
         """Connects a spare's inputs and gives its output a new net."""
         name = f"spare_{cluster}_{kind}"
         master = netlist.master(name)
+        if any(name == spare for spare, _, _ in used):
+            fail(f"{name} is taken twice, the second time for {label}")
         output = new_net(label)
         for pin, net in connections.items():
             edits.append(("connect", name, pin, net))
@@ -105,50 +208,44 @@ def main():
     # Signals of the APB registers
     # ------------------------------------------------------------------------
 
-    dirty = "u_apb.u_regs.ctrl_dirty_enable$_SDFFE_PP0P_"
-    dirty_gate = netlist.driven_by(netlist.pin(dirty, "D"), "AO33")
-    reset_low = netlist.pin(dirty_gate, "A1")
-    if netlist.pin(dirty_gate, "B1") != reset_low:
-        fail(f"{dirty_gate} does not take the reset on A1 and B1")
-    hold = netlist.pin(dirty_gate, "A2")
-    write = netlist.pin(dirty_gate, "B2")
+    # Each register is a free input here, so a net that equals a term only in
+    # the states that the handshake can reach is not taken.
+    apb = [f"u_apb.req_addr[{bit}]" for bit in range(10)] + [
+        "u_apb.req_write", "u_apb.u_regs.u_req_sync.stage2", "u_apb.u_regs.ack", "u_apb.u_regs.maint_req_valid",
+        "u_apb.u_regs.busy_reset", "u_apb.u_regs.reset_owed", "rst"]
+    values, column, ones = netlist.simulate(apb)
 
-    write_gate = netlist.driven_by(write, "AND3")
-    request_write = netlist.pin("u_apb.req_write$_DFFE_PP_", "QN")
-    select_low = select_high = start_write = None
-    for pin in ("A", "B", "C"):
-        net = netlist.pin(write_gate, pin)
-        source = netlist.driver.get(net)
-        source_pins = netlist.cells[source][1] if source else {}
-        if source and netlist.master(source).startswith("NOR2") and request_write in source_pins.values():
-            start_write = net
-        elif source and netlist.pin("u_apb.req_addr[1]$_DFFE_PP_", "QN") in source_pins.values():
-            select_low = net
-        else:
-            select_high = net
-    if None in (select_low, select_high, start_write):
-        fail(f"{write_gate} does not read the CTRL address terms and the write start")
-    low_gate = netlist.driven_by(select_low, "AND3")
-    upper_zero = None
-    for pin in ("A", "B", "C"):
-        net = netlist.pin(low_gate, pin)
-        source = netlist.driver.get(net)
-        if source and netlist.master(source).startswith("AND2"):
-            tops = {netlist.pin(source, "A"), netlist.pin(source, "B")}
-            if tops == {netlist.pin("u_apb.req_addr[8]$_DFFE_PP_", "QN"), netlist.pin("u_apb.req_addr[9]$_DFFE_PP_", "QN")}:
-                upper_zero = net
-    if upper_zero is None:
-        fail(f"{low_gate} has no term of address bits 9 and 8 at 0")
+    def address(value):
+        word = ones
+        for bit in range(10):
+            word &= column[f"u_apb.req_addr[{bit}]"] ^ (0 if value >> bit & 1 else ones)
+        return word
 
-    # the hold term of each read-data register is the complement of the read start
+    # start of a transfer, as in the RTL
+    start = column["u_apb.u_regs.u_req_sync.stage2"] & ~(
+        column["u_apb.u_regs.ack"] | column["u_apb.u_regs.maint_req_valid"]
+        | column["u_apb.u_regs.busy_reset"] | column["u_apb.u_regs.reset_owed"]) & ones
+    ctrl_write = start & column["u_apb.req_write"] & address(0x001)
+    wanted = {
+        "ctrl_write":    ctrl_write,
+        "ctrl_hold":     ones ^ ctrl_write,
+        "read_start_n":  ones ^ (start & ~column["u_apb.req_write"] & ones),
+        "ctrl_select_n": ones ^ address(0x001),
+        "id_select_n":   ones ^ address(0x000),
+        "reset_n":       ones ^ column["rst"],
+    }
+
+    # nets that may carry a term
+    offered = {}
+    for net, value in values.items():
+        driver = netlist.driver.get(net)
+        if driver and driver in places and not driver.startswith("spare_") and 0 < value < ones:
+            offered.setdefault(value, []).append(net)
+
     capture = {}
     for bit in (0, 1, 4):
         register = f"u_apb.u_regs.ack_rdata[{bit}]$_DFFE_PP_"
         capture[bit] = netlist.pin(register, "D")
-    read_gate = netlist.driven_by(capture[4], "AO21")
-    no_read = netlist.pin(read_gate, "A2")
-    if netlist.driver.get(netlist.pin(read_gate, "A1")) is None:
-        fail(f"{read_gate} has no hold term")
 
     # ------------------------------------------------------------------------
     # Clusters
@@ -164,6 +261,9 @@ def main():
     taken = set()
 
     def nearest(*anchors):
+        for anchor in anchors:
+            if anchor not in places:
+                fail(f"no cell {anchor} in the DEF")
         points = [places[anchor] for anchor in anchors]
         middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
         best = min((cluster for cluster in clusters if cluster not in taken),
@@ -186,23 +286,65 @@ def main():
     # a spare buffer beside the driver, or its slew breaks the limit.
     REPEAT = 30.0
 
+    def distance(net, cluster):
+        return math.dist(places[netlist.driver[net]], clusters[cluster])
+
+    terms = {}
+
+    def term(label, cluster):
+        """A net of the wanted function for this cluster: the nearest net that
+        carries it within REPEAT, else a spare NAND2 of two such nets whose
+        AND is its complement, else the nearest net with a repeater."""
+        if (label, cluster) in terms:
+            return terms[label, cluster]
+        found = sorted(offered.get(wanted[label], []), key=lambda net: distance(net, cluster))
+        if found and distance(found[0], cluster) <= REPEAT:
+            net = found[0]
+            driver = netlist.driver[net]
+            report.append(f"term {label:<14} {net} of {driver} ({netlist.master(driver)}), "
+                          f"{distance(net, cluster):.1f} um from cluster {cluster}")
+        else:
+            complement = ones ^ wanted[label]
+            halves = [(value, net) for value, nets in offered.items() if value & complement == complement
+                      for net in nets if distance(net, cluster) <= REPEAT]
+            pairs = [(first != second, distance(first, cluster) + distance(second, cluster), first, second)
+                     for index, (value, first) in enumerate(halves)
+                     for other, second in halves[index:] if value & other == complement]
+            free = [kind for kind in ("nand2_0", "nand2_1")
+                    if f"spare_{cluster}_{kind}" not in {name for name, _, _ in used}]
+            if pairs and free:
+                _, _, first, second = min(pairs)
+                net = gate(cluster, free[0], {"A": first, "B": second}, label)
+                report.append(f"term {label:<14} built on spare_{cluster}_{free[0]} from {first} and {second}")
+            elif found:
+                driver = netlist.driver[found[0]]
+                repeater = nearest_cell("buf4", driver)
+                net = gate(repeater, "buf4", {"A": found[0]}, label)
+                report.append(f"term {label:<14} {found[0]} of {driver} ({netlist.master(driver)}), "
+                              f"{distance(found[0], cluster):.1f} um from cluster {cluster}, repeated")
+            else:
+                fail(f"no net carries {label}, and no two nets within {REPEAT:.0f} um of cluster {cluster} "
+                     f"give it through a NAND2")
+        terms[label, cluster] = net
+        return net
+
     # ------------------------------------------------------------------------
     # CTRL bit 4, its read-back
     # ------------------------------------------------------------------------
 
-    ctrl = nearest(dirty, "u_apb.u_regs.ack_rdata[4]$_DFFE_PP_")
+    ctrl = nearest("u_apb.u_regs.ctrl_dirty_enable$_SDFFE_PP0P_", "u_apb.u_regs.ack_rdata[4]$_DFFE_PP_")
     flop = f"spare_{ctrl}_flop"
     bypass_low = netlist.pin(flop, "QN")
     write_data = netlist.pin("u_apb.req_wdata[4]$_DFFE_PP_", "QN")
+    write, hold = term("ctrl_write", ctrl), term("ctrl_hold", ctrl)
     not_next = gate(ctrl, "ao22", {"A1": write, "A2": write_data, "B1": hold, "B2": bypass_low}, "ctrl4_next_n")
-    reset = gate(ctrl, "inv4", {"A": reset_low}, "reset")
+    reset = gate(ctrl, "inv4", {"A": term("reset_n", ctrl)}, "reset")
     next_value = gate(ctrl, "nor2_0", {"A": not_next, "B": reset}, "ctrl4_next")
     edits.append(("connect", flop, "D", next_value))
     used.append((flop, netlist.master(flop), "ctrl_ptt_store_bypass"))
     bypass_far = gate(ctrl, "buf4", {"A": bypass_low}, "bypass_n")
     bypass = gate(ctrl, "inv2_0", {"A": bypass_low}, "bypass")
-    not_ctrl = gate(ctrl, "nand2_0", {"A": select_low, "B": select_high}, "ctrl_select_n")
-    read_ctrl = gate(ctrl, "nor2_1", {"A": not_ctrl, "B": no_read}, "ctrl_read")
+    read_ctrl = gate(ctrl, "nor2_1", {"A": term("ctrl_select_n", ctrl), "B": term("read_start_n", ctrl)}, "ctrl_read")
     read_n = gate(ctrl, "aoi22", {"A1": capture[4], "A2": capture[4], "B1": read_ctrl, "B2": bypass}, "rdata4_n")
     read_4 = gate(ctrl, "inv2_1", {"A": read_n}, "rdata4")
     edits.append(("connect", "u_apb.u_regs.ack_rdata[4]$_DFFE_PP_", "D", read_4))
@@ -212,12 +354,7 @@ def main():
     # ------------------------------------------------------------------------
 
     ident = nearest("u_apb.u_regs.ack_rdata[0]$_DFFE_PP_", "u_apb.u_regs.ack_rdata[1]$_DFFE_PP_")
-    low_bits = gate(ident, "nand2_0", {"A": netlist.pin("u_apb.req_addr[0]$_DFFE_PP_", "QN"),
-                                       "B": netlist.pin("u_apb.req_addr[1]$_DFFE_PP_", "QN")}, "addr_low_n")
-    high_bits = gate(ident, "nand2_1", {"A": upper_zero, "B": select_high}, "addr_high_n")
-    select_id = gate(ident, "nor2_0", {"A": low_bits, "B": high_bits}, "id_select")
-    read_start = gate(ident, "inv2_0", {"A": no_read}, "read_start")
-    read_id = gate(ident, "ao22", {"A1": select_id, "A2": read_start}, "id_read")
+    read_id = gate(ident, "nor2_0", {"A": term("id_select_n", ident), "B": term("read_start_n", ident)}, "id_read")
     old_0 = gate(ident, "inv2_1", {"A": capture[0]}, "rdata0_n")
     read_0 = gate(ident, "nor2_1", {"A": old_0, "B": read_id}, "rdata0")
     edits.append(("connect", "u_apb.u_regs.ack_rdata[0]$_DFFE_PP_", "D", read_0))
