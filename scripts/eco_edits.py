@@ -1038,6 +1038,7 @@ class Patch:
         self.substituted = []
         self.summary_roots = []
         self.moved_loads = []
+        self.root_lows = set()
 
     def fresh(self, prefix):
         self.counter += 1
@@ -1374,6 +1375,7 @@ class Patch:
         if self.method == "roots" and not self.rectify_left:
             self.roots(points, added_registers)
             self.keep_old_loads()
+            self.unchain()
             edited = apply_edits(self.base, self.library, self.edits)
             view = View(edited, self.library, self.functions, self.graph, "edited")
             # Endpoints that the proof of the edits named as differing are
@@ -2172,6 +2174,7 @@ class Patch:
                                        [("A1", condition), ("A2", self.carrier_of(other)), ("B", low_net)])
             self.offer(literal, result)
             self.built[net] = result
+            self.root_lows.add(low_net)
             self.summary["roots made by two cases"] += 1
             if edited:
                 self.summary["roots made on an edited net"] += 1
@@ -2229,6 +2232,7 @@ class Patch:
                             result = self.gate(master, pins_in)
                             self.offer(literal, result)
                             self.built[net] = result
+                            self.root_lows.add(low_net)
                             self.summary["roots made by two cases and an enable"] += 1
                             if os.environ.get("ECO_DEBUG"):
                                 progress(f"shannon {net}: {kind} with an enable of {low_net}")
@@ -2529,6 +2533,35 @@ class Patch:
             else:
                 self.edits[index] = moved
         self.summary["loads kept on the old net"] = kept
+
+    def unchain(self):
+        """A root made on its low cofactor gives its loads the new value by
+        itself. A later root may also have moved a load of the gate that
+        drives that cofactor, which puts both changes in series on one path.
+        Such a load goes back on its old net where no endpoint more differs."""
+        wrong, counts = check_edits(self, self.base, self.patched, self.library)
+        wrong = {(name, bit) for name, bit, kind in wrong}
+        kept = 0
+        for index, target, instance, bit in self.moved_loads:
+            if instance == "=" or instance not in self.base.instances:
+                continue
+            cell_name, pins = self.base.instances[instance]
+            outputs = [net for pin in self.library[cell_name].outputs for net in pins.get(pin, [])]
+            if not any(net in self.root_lows for net in outputs):
+                continue
+            moved = self.edits[index]
+            if moved[0] != "connect" or moved[3] == target:
+                continue
+            self.edits[index] = ("connect", instance, bit, target)
+            trial, counts = check_edits(self, self.base, self.patched, self.library)
+            if {(name, other) for name, other, kind in trial} <= wrong:
+                kept += 1
+                self.old.loads.setdefault(target, []).append((instance, bit))
+                self.sourced.add(target)
+                progress(f"load {instance} {bit} stays on {target}, before the low cofactor of a root")
+            else:
+                self.edits[index] = moved
+        self.summary["loads put back before a root"] = kept
 
     def fan_in(self, edited, nets, limit=50000):
         """Gates of the edited netlist behind some nets, up to registers."""
