@@ -60,7 +60,7 @@
   "plusargs": [
    "+test=workload +seed=1",
    "+test=reset+apb_reset +seed=2",
-   "+test=ptt +seed=3",
+   "+test=ptt+ptt_switch +seed=3",
    "+test=missq +seed=4",
    "+test=inval+pte +seed=5",
    "+test=regs +seed=6",

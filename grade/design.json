@@ -60,7 +60,7 @@
   "plusargs": [
    "+test=workload +seed=1 +period_ns=1.0",
    "+test=reset+apb_reset +seed=2 +period_ns=1.0",
-   "+test=ptt +seed=3 +period_ns=1.0",
+   "+test=ptt+ptt_switch +seed=3 +period_ns=1.0",
    "+test=missq +seed=4 +period_ns=1.0",
    "+test=inval+pte +seed=5 +period_ns=1.0",
    "+test=regs +seed=6 +period_ns=1.0",

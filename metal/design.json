@@ -60,7 +60,7 @@
   "plusargs": [
    "+test=workload +seed=1",
    "+test=reset+apb_reset +seed=2",
-   "+test=ptt+eco_ptt+metal_off +seed=3",
+   "+test=ptt+ptt_switch+eco_ptt+metal_off +seed=3",
    "+test=missq+metal_flip +seed=4",
    "+test=inval+pte+metal_on +seed=5",
    "+test=regs+metal_id +seed=6",
