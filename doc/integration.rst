@@ -354,10 +354,8 @@ base, 852 in the ECO and metal revisions, whose longest chains hold 652 flops).
 9 ECO bit
 =========
 
-The figures of this section are those of release 1.1, whose ECO revision is made on the base with
-spare cells (section 11) by ``make eco``, in the release 1.1 run of commit 8b7f655
-(runs/release-1.1.rst). Release 1.0's figures (1,286 threshold swaps, other chain places) are in
-runs/eco-cofactor.rst.
+The figures of this section are those of the ECO revision on the base of the mended RTL, made by
+``make eco`` in run eco-mend (runs/eco-mend.rst), unless a figure names another run.
 
 The late change is the hardware dirty-state update of the plan (doc/plan.rst, section 13). CTRL
 bit 3 enables it. Its meaning in each revision is given in the following table.
@@ -379,23 +377,20 @@ on an existing clock leaf and in an existing scan chain, which then grows by one
 =============================================  =========  ====================================
 Register                                       Chain      After
 =============================================  =========  ====================================
-u_apb.u_regs.ctrl_dirty_enable (CTRL bit 3)    5          u_pipe1.s4_asid[2]
-u_l2.t2_dirty                                  6          u_l2.t2_vpn[9]
-u_l2.t3_dirty                                  6          u_repl.copy_signature[2][4]
-u_pipe1.s2_dirty                               7          u_pipe0.s2_asid[3]
-u_pipe0.s2_dirty                               9          u_pipe0.s2_vpn[18]
-u_pipe1.s1_dirty                               13         u_pipe0.rsp_ppn[3]
-u_pipe0.s1_dirty                               14         u_pipe0.s4_base_tag[0]
+u_apb.u_regs.ctrl_dirty_enable (CTRL bit 3)    4          u_apb.u_regs.event_train_drop
+u_l2.t2_dirty                                  6          u_walk.walk_req_vpn[14]
+u_l2.t3_dirty                                  6          u_repl.wb_word[127]
+u_pipe0.s2_dirty                               9          u_pipe1.s2_vpn[34]
+u_pipe1.s2_dirty                               10         u_pipe0.s2_vpn[5]
+u_pipe0.s1_dirty                               13         u_pipe1.ptt_link[36][4]
+u_pipe1.s1_dirty                               13         u_pipe1.s2_valid
 =============================================  =========  ====================================
 
 The chain files of the two revisions differ in those places only, and the shift check passes on
-both. Inside the block the ECO revision has 742 more SLVT cells than the base (the threshold
-swaps of its layout step); they change no port, pin or wire. The views of the ECO revision pass
-the same eleven checks as the base's. Their port timing is in section 5.2: the east inputs lose
-45 ps of setup slack (worst pin ls1_req_valid; in release 1.0 the same loss was traced to pipe 1's
-S1 capture enable, which also drives the input mux of the new S1 dirty register, and it was not
-traced again in release 1.1), the macro inputs gain 6 ps (124.5 to 130.5 ps), and every
-other group moves by less than 3 ps. Hold at the ports is unchanged to 0.1 ps.
+both (854 shifts in the ECO revision). Inside the block the ECO revision has 822 cells swapped to
+SLVT by the threshold swaps of its layout step; they change no port, pin or wire. The views of the
+ECO revision pass the same eleven checks as the base's. Their port timing in section 5.2 is that of
+release 1.1 and was not tabulated again for this layout.
 
 10 Typical-only SRAM views
 ==========================
@@ -480,20 +475,19 @@ differ at the registers as the following table shows.
 Revision   ID           CTRL                                  Layout
 =========  ===========  ====================================  ========================================
 base       0x5044_0001  bits 2:0                              spares unused
-ECO        0x5044_0001  bits 3:0, bit 3 dirty_update_enable   base with 88 cells of edits, 122 cells
-                                                              added in all, 742 threshold swaps
-metal      0x5044_0002  bits 4:0, bit 4 ptt_store_bypass      ECO with 31 spare cells rewired in metal
-                                                              (runs/metal.rst)
+ECO        0x5044_0001  bits 3:0, bit 3 dirty_update_enable   base with 94 cells of edits, 134 cells
+                                                              added in all, 822 threshold swaps
+metal      0x5044_0002  bits 4:0, bit 4 ptt_store_bypass      ECO with 26 spare cells rewired in metal
+                                                              (runs/eco-mend.rst)
 =========  ===========  ====================================  ========================================
 
 In the metal revision the bypass is seen at the ports only in CNT_PTT_HIT, CNT_L1_HIT and in
 which later loads hit the PTT (interface, section 13). Its layout has every cell of the ECO
-revision's in the same place, with the same master and fill, and differs only in the wiring of 56
+revision's in the same place, with the same master and fill, and differs only in the wiring of 48
 nets, none of them a clock net. Its three new registers are the spare flops spare_11_flop (CTRL bit 4)
-and spare_30_flop and spare_24_flop (the S2 bypass registers of pipes 0 and 1), which keep their
+and spare_32_flop and spare_24_flop (the S2 bypass registers of pipes 0 and 1), which keep their
 spare names in the netlist and the chains. ``make views-metal`` writes its views like the other
-two; they pass the same eleven checks, and their port timing differs from the ECO revision's by
-less than 1 ps in every group (section 5.2).
+two, and they pass the same eleven checks.
 
 
 12 The 1.0 GHz grade

@@ -564,7 +564,7 @@ SDFHx1 (new registers)                     7      1 scan flop
 =========================================  =====  =============================================
 
 The dirty-state update would therefore take about 27 inverters, about 110 two-level gates and 7
-flops. The metal change of the metal revision (interface, section 13) takes 3 flops and 28 gates
+flops. The metal change of the metal revision (interface, section 13) takes 3 flops and 23 gates
 (section 14.3). The spare set holds some multiple of the first, about 1.5% of the placed cells.
 
 14.2 Clusters
@@ -611,17 +611,19 @@ layout for this (``make spare-check``).
 14.3 Metal revision
 -------------------
 
-The metal revision uses 3 spare flops and 28 spare gates of six clusters, chosen by
+The metal revision uses 3 spare flops and 23 spare gates of six clusters, chosen by
 scripts/metal_edits.py as the clusters nearest the registers that each part of the change reads.
-The parts are given in the following table.
+The APB terms that the change reads (CTRL write and hold, read start, reset, CTRL and ID selects) are
+taken from the nets that carry them, found by their function. The parts are given in the following
+table.
 
 ======================================  ========  =================================================
 Part                                    Cells     Function
 ======================================  ========  =================================================
 CTRL bit 4 and its read-back            1 flop,   the register with reset and write enable, a
-                                        9 gates   buffer for the net to the pipes, bit 4 of the
+                                        8 gates   buffer for the net to the pipes, bit 4 of the
                                                   read data
-ID 0x5044_0002                          9 gates   the ID read select, bit 0 cleared and bit 1 set
+ID 0x5044_0002                          5 gates   the ID read select, bit 0 cleared and bit 1 set
                                                   for it
 store bypass, each pipe                 1 flop,   the S2 bypass register, the S2 PTT hit gated by
                                         5 gates   the S1 bypass, the S4 refill gated by the S2 one,
