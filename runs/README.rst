@@ -71,6 +71,9 @@ rtl-mend, ECO 6bc7892  ECO layout        -120.9    not run   not run   not taken
 rtl-mend, ECO d503ed9  ECO layout        -192.5    not run   not run   not taken                  not run  not taken
 rtl-mend, base         whole sign-off    +150.3    0.0       +12.4     1 track on 1 edge          0        8,370
 rtl-mend, grade        whole sign-off    +34.2     0.0       +12.5     1 track on 1 edge          0        8,419
+eco-mend, ECO fca80fe  ECO layout        -122.8    not run   not run   not taken                  not run  not taken
+eco-mend, ECO          whole sign-off    +53.0     0.0       +12.2     not taken                  0        8,385
+eco-mend, metal        whole sign-off    +53.0     0.0       +12.2     not taken                  0        8,385
 =====================  ================  ========  ========  ========  =========================  =======  ===========
 
 The trial run fp-l1-32-trial stood on the plan's outline of 191.214 um x
@@ -103,7 +106,9 @@ commit 2421143 (``release-1.1.rst``). The grade rows are the 1.0 GHz grade's att
 release-1.2 rows are the four whole sign-off runs of ``make signoff`` on a clean clone of commit
 935e3fd (``release-1.2.rst``). The rtl-mend ECO rows give the flow's setup on its own extraction
 after the threshold swaps of ``make eco`` on the two bases of that record, and its base and grade
-rows the whole sign-off runs in the working checkout (``rtl-mend.rst``).
+rows the whole sign-off runs in the working checkout (``rtl-mend.rst``). The eco-mend rows are
+the flow's setup of the second ECO attempt of ``eco-mend.rst`` and the whole sign-off runs of the
+ECO and metal revisions on the mended base in the working checkout at commit e14ae5c.
 
 2 Size parameter
 ================
@@ -198,6 +203,10 @@ Each run that decided something has a record of its own:
   the reset cycle), signs both off, and records the ECO attempts on the new
   base and the metal edit step's stop. Its pictures and sign-off excerpts
   are in ``rtl-mend/``.
+* ``eco-mend.rst`` carries the ECO and metal revisions into the mended base:
+  the ECO edit rules that the new base needed, the L1 path that the first
+  layout missed, the metal terms found by their function, and the two
+  sign-off runs. Its pictures and sign-off excerpts are in ``eco-mend/``.
 
 4 Reproduction
 ==============

@@ -13,8 +13,8 @@ the logic took its reset. The base and the 1.0 GHz grade were built again from s
 ``make final`` and ``make grade`` in the working checkout, and each was signed off in a whole run of
 its own (section 4). The ECO and metal revisions were not rebuilt: the ECO edits do not carry the
 dirty-state update into the new base within the ECO's limits, and the metal edit script stops on
-the new ECO netlist (sections 5 and 6). Both stay open in signoff/pending, and their released
-layouts of release 1.2 still hold the three defects.
+the new ECO netlist (sections 5 and 6). Both were rebuilt and signed off later in run eco-mend
+(eco-mend.rst).
 
 2 Defects and mends
 ===================

@@ -36,34 +36,34 @@ parsley_dtlb_1ghz,wire_length_um,507667
 parsley_dtlb_eco,bench_l2_slots_per_cycle,1
 parsley_dtlb_eco,bench_ptt_hit_latency,4
 parsley_dtlb_eco,bench_translations_per_cycle,2
-parsley_dtlb_eco,cell_area_um2,8396.72
+parsley_dtlb_eco,cell_area_um2,8385.24
 parsley_dtlb_eco,core_area_um2,27946.8
 parsley_dtlb_eco,die_area_um2,28679.9
 parsley_dtlb_eco,die_aspect,1.29583
-parsley_dtlb_eco,excepted_endpoints,1416
+parsley_dtlb_eco,excepted_endpoints,1420
 parsley_dtlb_eco,exceptions,14
-parsley_dtlb_eco,hold_slack_ns,0.012979
+parsley_dtlb_eco,hold_slack_ns,0.012207
 parsley_dtlb_eco,max_delays_ns,1.176
 parsley_dtlb_eco,period_ns,1.176
-parsley_dtlb_eco,power_mw,72.739
-parsley_dtlb_eco,setup_slack_ns,0.044158
-parsley_dtlb_eco,synth_cells,45638
-parsley_dtlb_eco,timed_endpoints,42656
-parsley_dtlb_eco,wire_length_um,518415
+parsley_dtlb_eco,power_mw,72.5525
+parsley_dtlb_eco,setup_slack_ns,0.053032
+parsley_dtlb_eco,synth_cells,45562
+parsley_dtlb_eco,timed_endpoints,42712
+parsley_dtlb_eco,wire_length_um,510045
 parsley_dtlb_metal,bench_l2_slots_per_cycle,1
 parsley_dtlb_metal,bench_ptt_hit_latency,4
 parsley_dtlb_metal,bench_translations_per_cycle,2
-parsley_dtlb_metal,cell_area_um2,8396.72
+parsley_dtlb_metal,cell_area_um2,8385.24
 parsley_dtlb_metal,core_area_um2,27946.8
 parsley_dtlb_metal,die_area_um2,28679.9
 parsley_dtlb_metal,die_aspect,1.29583
-parsley_dtlb_metal,excepted_endpoints,1420
+parsley_dtlb_metal,excepted_endpoints,1424
 parsley_dtlb_metal,exceptions,14
-parsley_dtlb_metal,hold_slack_ns,0.012481
+parsley_dtlb_metal,hold_slack_ns,0.012165
 parsley_dtlb_metal,max_delays_ns,1.176
 parsley_dtlb_metal,period_ns,1.176
-parsley_dtlb_metal,power_mw,72.7453
-parsley_dtlb_metal,setup_slack_ns,0.044158
-parsley_dtlb_metal,synth_cells,45678
-parsley_dtlb_metal,timed_endpoints,42662
-parsley_dtlb_metal,wire_length_um,519134
+parsley_dtlb_metal,power_mw,72.5569
+parsley_dtlb_metal,setup_slack_ns,0.052958
+parsley_dtlb_metal,synth_cells,45583
+parsley_dtlb_metal,timed_endpoints,42718
+parsley_dtlb_metal,wire_length_um,510650

@@ -12,50 +12,53 @@ is implemented flat as the level `parsley_dtlb`.
 
 ## Status
 
-**The base and the 1.0 GHz grade are signed off on the mended RTL; the ECO and metal revisions are
-not rebuilt on it and are not signed off.** Three defects of the RTL shared by all four
-configurations were mended (commits 6bc7892 and d503ed9): neighbour PTEs that Sv48 makes invalid
-were returned as translations, an APB transfer that met a short `rst_n` could be performed after
-the reset, and the port readies were 1 in the cycle in which the logic took its reset. The base
-and the grade were built again from synthesis, and one whole sign-off run of each gave `SIGNOFF
-PASS` ([runs/rtl-mend.rst](runs/rtl-mend.rst), excerpts in
-[runs/rtl-mend/signoff-excerpts.txt](runs/rtl-mend/signoff-excerpts.txt)). The figures below come
-from those runs, made in the working checkout at commit e4b1f86; no clean-checkout `make signoff`
-was made, and no release follows release 1.2.
+**All four configurations are signed off on the mended RTL, each in a whole sign-off run of its
+own in the working checkout; no clean-checkout `make signoff` was made.** Three defects of the RTL
+shared by all four configurations were mended (commits 6bc7892 and d503ed9): neighbour PTEs that
+Sv48 makes invalid were returned as translations, an APB transfer that met a short `rst_n` could be
+performed after the reset, and the port readies were 1 in the cycle in which the logic took its
+reset. The base and the grade were built again from synthesis and signed off at commit e4b1f86
+([runs/rtl-mend.rst](runs/rtl-mend.rst)). The ECO revision was carried into the new frozen base by
+`make eco` and the metal revision onto its spare cells by `make metal`, and both were signed off at
+commit e14ae5c ([runs/eco-mend.rst](runs/eco-mend.rst)). The figures below come from those four
+runs. No release follows release 1.2.
 
 - Base revision (level `parsley_dtlb`, 850 MHz): `SIGNOFF PASS parsley_dtlb: 28 passed`, setup
-  +150.3 ps at SS (on the new PTE check behind walk_rsp_line), hold +12.4 ps at FF, 72.5 mW.
+  +150.3 ps at SS (on the PTE check behind walk_rsp_line), hold +12.4 ps at FF, 72.5 mW.
+- ECO revision (`parsley_dtlb_eco`): `SIGNOFF PASS parsley_dtlb_eco: 29 passed`, setup +53.0 ps,
+  hold +12.2 ps, 134 cells added, 1 removed, 0 moved against the base's database (`[frozen]`). The
+  edits (94 cells) are proved equal to the patched RTL before any layout work.
+- Metal revision (`parsley_dtlb_metal`): `SIGNOFF PASS parsley_dtlb_metal: 29 passed`, setup
+  +53.0 ps, hold +12.2 ps, 26 spare cells rewired, 48 nets routed again, no cell added, removed,
+  moved or resized.
 - 1.0 GHz grade (`parsley_dtlb_1ghz`): `SIGNOFF PASS parsley_dtlb_1ghz: 29 passed`, setup +34.2 ps
-  at SS (the same input path), hold +12.5 ps at FF, 84.4 mW at 1.0 GHz, pins, pin order and outline
-  unchanged against the new base (`[frozen]`).
-- The bench has three tests more, pte, apb_reset and reset_ready, which fail on the RTL before the
-  mends and pass on the mended RTL, in the twelve runs that sign-off takes
+  at SS (the same input path as the base), hold +12.5 ps at FF, 84.4 mW at 1.0 GHz, pins, pin order
+  and outline unchanged against the new base (`[frozen]`).
+- The bench has three tests for the defects, pte, apb_reset and reset_ready, which fail on the RTL
+  before the mends and pass on the mended RTL, in the twelve runs that sign-off takes
   ([tb/README.rst](tb/README.rst), section 6). The reference model follows the Sv48 leaf rule and
-  the corrected interface document.
-- The unread-input allow of `walk_rsp_line` covers only PTE bits 9:8 (reserved for software) in
-  all four configurations, and the structure check of the base and the grade passes with it.
+  the corrected interface document. The unread-input allow of `walk_rsp_line` covers only PTE bits
+  9:8 (reserved for software) in all four configurations.
 
 Open:
 
-- The ECO revision (`parsley_dtlb_eco`) is not rebuilt on the mended base. `make eco` proves the
-  dirty-state update there only by copying the prefetch buffer's logic, with 967 cells added against
-  a limit of 150 and setup 192.5 ps short on the flow's extraction; an earlier base of the same
-  mend gave 170 cells and -120.9 ps ([runs/rtl-mend.rst](runs/rtl-mend.rst), section 5). The metal
-  revision (`parsley_dtlb_metal`) is not rebuilt either, because its edit script stops on the new
-  ECO netlist (section 6). Their layouts of release 1.2 (commit 935e3fd, where `make eco` and
-  `make metal` run as released) still hold the three defects. Both are rows of
-  [signoff/pending](signoff/pending), and `make signoff` fails at these steps.
+- The sign-off runs above used the bench of their commits. The bench then gained the ptt_switch
+  test, which catches the former survivor 109, and exact replay and address checks
+  (tb/README.rst, sections 6 and 7). With it the base's bench and mutant checks (`signoff run
+  --only bench,mutants` at commit 403e994) passed with 29 of 30 and 18 of 20 mutants caught; the
+  other configurations' bench checks with it ran only in CI.
 - Global routing of the grade ends with 1 track of overflow on 1 M6 edge, against a target of none
   (signoff/pending). Detailed routing clears it. The base's global routing ends with 1 track.
-- Mutant survivors, the bench's weaknesses and the typical-only SRAM views are as listed in
-  [tb/README.rst](tb/README.rst) (sections 6, 7 and 9) and
-  [doc/integration.rst](doc/integration.rst) (section 10). The model's tightened replay,
-  store-bit and address rules have not been shown to fail on a broken RTL.
+- Mutant survivors, the bench's weaknesses (one random seed of the workload run fails at 1.0 ns)
+  and the typical-only SRAM views are as listed in [tb/README.rst](tb/README.rst) (sections 6, 7
+  and 9) and [doc/integration.rst](doc/integration.rst) (section 10).
 - CI (`make ci`) runs the four configurations' checks side by side with the layout steps. A run on
-  a clean clone of commit e4b1f86 with an empty `HOME` passed all 8 steps in 35 min, against an aim
-  of 20; the metal revision's bench build sets that time.
+  a clean clone of commit 8de6c98 with an empty `HOME` passed all 8 steps in 39 min, against an aim
+  of 20; the metal revision's bench build sets that time. Later commits change documents, run
+  records and signoff/pending only.
 - `make signoff` runs at most three sign-off runs at once; on this machine (47 GB) more were
-  stopped by the out-of-memory killer (runs/release-1.1.rst, section 4).
+  stopped by the out-of-memory killer (runs/release-1.1.rst, section 4). It took 3 h 14 min for
+  release 1.2 and was not run for the mended RTL.
 
 Releases 1.0 (commit 421a688), 1.1 (commit 2421143) and 1.2 (commit 935e3fd,
 [runs/release-1.2.rst](runs/release-1.2.rst)) stay buildable from their commits.
@@ -64,36 +67,35 @@ Releases 1.0 (commit 421a688), 1.1 (commit 2421143) and 1.2 (commit 935e3fd,
 
 The following table gives the targets of the specification against the results of the four
 configurations, at SS 0.63 V 100 C for setup and FF for hold, with extracted parasitics and 5% OCV.
-The base and grade columns give the layouts of the mended RTL and the whole sign-off runs at commit
-e4b1f86 (runs/rtl-mend.rst). The ECO and metal columns give their layouts of release 1.2 (clean
-clone of commit 935e3fd, runs/release-1.2.rst), which were built from the RTL before the mends and
-hold its three defects. The grade's targets are the base's with clk and the crossing bound at
+All columns give the layouts of the mended RTL. The base and grade columns come from the whole
+sign-off runs at commit e4b1f86 (runs/rtl-mend.rst), the ECO and metal columns from those at commit
+e14ae5c (runs/eco-mend.rst), with the own checks on the same layouts. The grade's targets are the base's with clk and the crossing bound at
 1.0 ns and its macro power scaled by 1000/850. Figures that rest on the typical-only SRAM views are
 estimates.
 
-| Target | Limit | Base | ECO (release 1.2) | Metal (release 1.2) | 1.0 GHz grade | Source |
+| Target | Limit | Base | ECO | Metal | 1.0 GHz grade | Source |
 |---|---|---|---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS; grade 1.0 GHz (1.0 ns) | setup +150.3 ps (func), +494.5 ps (shift) | +44.2 ps, +491.1 ps | +44.2 ps, +388.0 ps | +34.2 ps, +411.6 ps | sign-off `slack` |
-| Hold | met at FF | +12.4 ps | +13.0 ps | +12.5 ps | +12.5 ps | sign-off `slack` |
+| Clock | 850 MHz (1.176 ns) at SS; grade 1.0 GHz (1.0 ns) | setup +150.3 ps (func), +494.5 ps (shift) | +53.0 ps, +518.2 ps | +53.0 ps, +468.0 ps | +34.2 ps, +411.6 ps | sign-off `slack` |
+| Hold | met at FF | +12.4 ps | +12.2 ps | +12.2 ps | +12.5 ps | sign-off `slack` |
 | Slew, capacitance, fanout | Liberty and SDC limits | met | met | met | met | sign-off `electrical` |
-| Port register skew | 5% of the period from the mean | 7.3 ps of 58.8 ps | met | met | 7.4 ps of 50 ps | sign-off `clocks` |
-| Full scan | all flops on chains | 16 chains, 852 shifts | 16 chains, 852 shifts | 16 chains, 852 shifts | 16 chains, 852 shifts | `make scan-check` and its `eco-`, `metal-`, `grade-` forms |
-| Clock skew, insertion | 80 ps, 350 ps | 43.0 ps, 229.3 ps at SS over all sinks and macros | 40.6 ps, 244.9 ps | 40.6 ps, 245.0 ps | 38.3 ps, 246.3 ps | `make clock-report` and its forms |
-| SLVT share | 35% | 2.3% | 3.0% | 3.0% | 1.8% | `make slvt-share` and its forms |
-| Reset X | no unknown control output | 0 unknowns (RTL and netlist) at 1.176 ns, APB read after the reset | 0 unknowns | 0 unknowns | 0 unknowns (RTL and netlist) at 1.0 ns | `make reset-check`, `reset-check-netlist` and forms |
-| Spare cells | about 1 to 2% of placed cells | 840 of 58,152 (1.4%) | kept | kept, 31 used | 840 of 58,749 | `make spare-check` and its forms |
-| Static IR drop | 3% per rail | 1.13% VDD, 1.06% VSS | 0.96%, 1.09% | 0.96%, 1.09% | 1.25%, 1.35% | sign-off `ir` |
-| Power | | 72.5 mW | 72.74 mW | 72.75 mW | 84.4 mW at 1.0 GHz | sign-off `power` |
-| Size | about 50,000 placed cells | 58,152 placed, 840 of them spares | 58,380 (122 added, 8 removed) | 58,380 | 58,749 | DEF components less fill, taps, decaps and macros |
+| Port register skew | 5% of the period from the mean | 7.3 ps of 58.8 ps | 7.3 ps | 7.3 ps | 7.4 ps of 50 ps | sign-off `clocks` |
+| Full scan | all flops on chains | 16 chains, 852 shifts | 16 chains, 854 shifts | 16 chains, 854 shifts | 16 chains, 852 shifts | `make scan-check` and its `eco-`, `metal-`, `grade-` forms |
+| Clock skew, insertion | 80 ps, 350 ps | 43.0 ps, 229.3 ps at SS over all sinks and macros | 43.0 ps, 229.4 ps | 43.0 ps, 229.5 ps | 38.3 ps, 246.3 ps | `make clock-report` and its forms |
+| SLVT share | 35% | 2.3% | 3.9% | 3.9% | 1.8% | `make slvt-share` and its forms |
+| Reset X | no unknown control output | 0 unknowns (RTL and netlist) at 1.176 ns, APB read after the reset | 0 unknowns (netlist) | 0 unknowns (netlist) | 0 unknowns (RTL and netlist) at 1.0 ns | `make reset-check`, `reset-check-netlist` and forms |
+| Spare cells | about 1 to 2% of placed cells | 840 of 58,152 (1.4%) | kept | kept, 26 used | 840 of 58,749 | `make spare-check` and its forms |
+| Static IR drop | 3% per rail | 1.13% VDD, 1.06% VSS | 1.13%, 1.06% | 1.13%, 1.06% | 1.25%, 1.35% | sign-off `ir` |
+| Power | | 72.5 mW | 72.55 mW | 72.56 mW | 84.4 mW at 1.0 GHz | sign-off `power` |
+| Size | about 50,000 placed cells | 58,152 placed, 840 of them spares | 58,285 (134 added, 1 removed) | 58,285 | 58,749 | DEF components less fill, taps, decaps and macros |
 | Outline, pins | 1.3:1 at 52%, fixed at RTL freeze; grade at the base's places | 192.78 x 148.77 um | same | same | same outline, 0 pin changes | sign-off `goals`, `frozen`, `make check-floorplan` |
 | Global-route overflow | base: no more than release 1.0's 5 tracks; grade: none | 1 track | not reported (incremental route of the edited nets) | not reported | 1 track (open) | flow log, runs/rtl-mend.rst |
 | DRC, LVS | no errors beyond a stock block's | 0 beyond stock, pass | 0 beyond stock, pass | 0 beyond stock, pass | 0 beyond stock, pass | sign-off `drc`, `lvs` |
 | Equivalence | netlist equal to the (changed) RTL | proved | proved | proved (edits before layout and sign-off `equiv`) | proved | sign-off `equiv`, `rtl` |
 | Coverage | 90% lines and branches | 99.2%, 98.5% | 99.2%, 98.5% | 99.2%, 98.5% | 99.4%, 98.7% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
-| ECO size | 150 added, 300 moved | | 122 added, 8 removed, 0 moved, 742 resized (on the mended base: 967 added, open) | | | ECO log, sign-off `frozen` |
-| Metal change | 0 cells added, removed, moved, resized | | | 0, 0, 0, 0; 56 nets routed, no clock net | | sign-off `frozen`, `goals` |
-| Hit-path slack kept for a change | 60 ps | PTT +392.8 ps, L1 +183.7 ps (worst pipe) | | PTT +274.7 ps, refill +211.1 ps (worst pipe) | PTT +264.6 ps, L1 +108.3 ps (worst pipe) | `make paths`, `make metal-paths`, `make grade-paths` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
+| ECO size | 150 added, 300 moved | | 134 added, 1 removed, 0 moved, 822 resized | | | ECO log, sign-off `frozen` |
+| Metal change | 0 cells added, removed, moved, resized | | | 0, 0, 0, 0; 48 nets routed, no clock net | | sign-off `frozen`, `goals` |
+| Hit-path slack kept for a change | 60 ps | PTT +392.8 ps, L1 +183.7 ps (worst pipe) | PTT +342.1 ps, L1 +91.7 ps | PTT +307.8 ps, refill +165.8 ps | PTT +264.6 ps, L1 +108.3 ps (worst pipe) | `make paths` and its `eco-`, `metal-`, `grade-` forms |
 | PTT hit latency, throughput, L2 lookups | 4 cycles, 2 per cycle, 1 per cycle | 4, 2.0, 1.0 | 4, 2.0, 1.0 | 4, 2.0, 1.0 | 4, 2.0, 1.0 | sign-off `goals` (bench figures) |
 
 Release 1.0's figures (no spare cells) are in [runs/release-1.0.rst](runs/release-1.0.rst).
